@@ -178,7 +178,7 @@ A beat is one antenna's four segment samples of one carrier, with the carrier's 
 
 The input stage counts the beats of the carrier being received. A carrier is complete, and is committed, at its eighth beat. When a beat's tags (channel, carrier, symbol) differ from those of the incomplete carrier before it, that carrier is dropped from both lanes' buffers and counted in DROPPED, and the new beat starts a carrier as its beat 0. A stream that resumes mid-carrier after a core reset is handled by the same rule: its first beats are taken as the start of a carrier, which is then dropped when the next carrier's tags arrive.
 
-At commit a carrier is discarded and counted in DISCARDED when its channel is disabled or its index is above 5,616. Discarded carriers produce no output. Every other committed carrier is delivered at the demapper port, in commit order.
+At its eighth beat a carrier is discarded instead of committed, and counted in DISCARDED, when its channel is disabled or its index is above 5,616. A discarded carrier produces no output and takes no part in runs. Every committed carrier is delivered at the demapper port, in commit order.
 
 Only committed carriers exist for the rest of the block. An incomplete carrier requests no load, ends no run and never starts in the loop.
 
@@ -333,8 +333,10 @@ Input stage to lanes and sequencer
 
 Store and lanes, per lane
 
-* Load: ``load_valid``, ``load_bank``, ``load_index[1:0]``, ``load_data[127:0]``.
-* Write-back: ``wb_req``, ``wb_bank``, ``wb_index[1:0]``; the lane answers with ``wb_data[127:0]`` two cycles later.
+* Load: ``load_valid``, ``load_bank``, ``load_index[2:0]``, ``load_data[127:0]`` (lane l's slice of ``load_data[LANES*128-1:0]``).
+* Write-back: ``wb_req``, ``wb_bank``, ``wb_index[2:0]``; the lane answers with its slice of ``wb_data[LANES*128-1:0]`` two cycles later.
+
+A lane's bank is 512 bits (four link beats) with two lanes and 1,024 bits (eight) with one. Beat i carries weights 4i .. 4i+3 of the lane, weight 4i+q in bits 32q+31 : 32q.
 
 Sequencer and store
 
