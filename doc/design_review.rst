@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below comes with the concrete case that fails, and the plan was changed as stated. A second reading of the plan and the requirements gave the cases S1 to S4, which were settled in the specification before the units were written. No requirement was eased.
+
+The last column names the bench run (``+test=NAME``), assertion or layout run that covers each row. The status of each run is in the README and in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first carrier after reset holds the loop and closes the lane gate, but the weight load, the loaded flag and the buffer's beat count sit behind that gate, so the loop never restarts. The same happens at a group switch whose load lands after the drain.
+     - Serious
+     - Only the loop datapath is behind a lane gate. The buffer write side, credits, link receiver, bank load path and bank tags run on the free clock, and every gate enable is computed there.
+     - ``reset_core`` (first carrier after each reset, source bursting), ``group_switch`` (load after drain, load behind a write-back)
+   * - R2
+     - Toggle handshake across a reset of one side: (a) core reset after an accepted AR leaves RVALID low for ever, (b) an AXI reset clears the request toggle and the core reruns the last command, (c) an old acknowledge answers the first read after an AXI reset, (d) core reset release reruns the last command.
+     - Serious
+     - A core in reset copies the request toggle every cycle and answers SLVERR with data zero. After an AXI reset the port takes no address until the core reports nothing outstanding, and earlier acknowledges are discarded. (b) is settled by S3.
+     - ``reset_core`` (a, d), ``reset_axi`` (b, c), each with an access in the first cycle after the release
+   * - R3
+     - A core reset after beat 3 of a carrier: the stream resumes with beats 4 to 7, the beat counter restarts at 0, and every later carrier mixes halves of two carriers.
+     - Serious
+     - A carrier is committed at its eighth beat. Earlier tag change drops the partial carrier, counts it, and starts a new one.
+     - ``reset_core`` (DROPPED reads 1, later carriers match the model)
+   * - R4
+     - Host initialization of a channel whose groups are live in both banks is undone by the write-backs, and a host read of a live group returns a stale copy.
+     - Serious
+     - Host access and initialization run only on an idle channel and otherwise answer SLVERR and change nothing. A host write is an atomic read-modify-write of its word.
+     - ``host_access``
+   * - R5
+     - A load is lost when its first beat arrives with both banks busy, and a hold on "weights not loaded" freezes the run whose drain would free a bank.
+     - Serious
+     - Loads come from a queue of runs in commit order. The loop holds only within one run and otherwise advances with empty slots, so an ended run always drains.
+     - ``group_switch`` (three groups in 32 carriers with a stall)
+   * - R6
+     - Pilots at 4/3 and 64QAM outer points do not fit Q1.15, so the error never settles and outputs clip.
+     - Serious
+     - Reference scale of 0.5 for unit average power, pilots at 2/3, constants in Q1.15, a 17-bit error.
+     - ``workload`` (all constellations and pilots), the model's self-check (no saturated output on noise-free data)
+   * - R7
+     - Carrier-interleaved input makes every carrier a run of one, about 28 M carriers/s.
+     - Serious
+     - The port requires each channel-symbol whole and in increasing carrier order, other orders are correct at a lower rate, and a run end costs no slot when the next bank is loaded.
+     - ``workload`` (FIGURE carriers_per_us at least 79.3), ``interleaved``
+   * - R8
+     - Rotated weight macros turn their M4 pins and supply stripes across the routing direction.
+     - Serious
+     - Every macro at R0 or MY, in facing pairs with a pin channel, lane 0 north and lane 1 south.
+     - Floorplan check in CI (orientation), placement picture
+   * - R9
+     - The error stage (subtract, two-way shift, round, clamp) is about 20 gate levels and the 37-bit sum with rounding about 17, against about 14 in a cycle.
+     - Serious
+     - Both are split in the loop table. The shift amount is computed a cycle early and the weight for the add is read at cycle 28. L = 30.
+     - Placed timing at the slow corner, the lane's assertion on L
+   * - R10
+     - The group rule ends group 47 at carrier 5,615, and k / 117 gives group 48 for carrier 5,616.
+     - Minor
+     - g = min(k / 117, 47), and the last carrier of group 47 is 5,616.
+     - ``edges`` (carriers 5,615 and 5,616 of channel 15)
+   * - R11
+     - One lane cannot run the two-lane loop, buffer or weight map.
+     - Minor
+     - The one-lane slot, L window, banks and six-macro map are specified.
+     - Synthesis with LANES = 1 for the cell count
+   * - R12
+     - The exponent is undefined at zero power, and the scale spans 2^-16 to 2^28.
+     - Minor
+     - E = -128 at zero power, and such a carrier leaves its weights unchanged. The shift range and the clamp of u are specified.
+     - ``edges`` (all-zero carrier, one LSB in one branch)
+   * - R13
+     - The buffer macros draw several times their power estimate, since their Liberty charges every clock edge.
+     - Minor
+     - The wrapper gates each port clock with its own enable, and the grid is sized for Liberty power plus the estimates.
+     - Power and IR sign-off run
+   * - S1
+     - The loop is held with weight updates part-way through the gradient stages and ``rst_n`` falls. The lane gate is closed, so the synchronous resets never act, and the stale updates are written into the next run's bank. The store's gate stays shut after power-up and its sequencer keeps a random state.
+     - Serious
+     - Every lane, store and buffer gate enable is forced on while its unit's reset is asserted, and a reset must last at least 8 cycles of its clock.
+     - ``reset_core`` (core reset while a run is held, then exact results with fresh weights), gate-level simulation from random starts
+   * - S2
+     - Channel 3, symbol 7 stops after carrier 60 and symbol 8 starts at carrier 0 of the same group. The second run loads the weights from before symbol 7, and both banks carry the same tag.
+     - Serious
+     - A load waits while a run of the same channel and group is active or draining, until its write-back has reached the macros. Banks alternate by run, so an ended run's bank never matches a later carrier.
+     - ``group_switch``
+   * - S3
+     - An AXI-only reset during a command returns the request toggle to the acknowledge's value, which the core sees as a new command with a cleared payload.
+     - Serious
+     - The request toggle and its payload are kept through an AXI-only reset and cleared only while both domains are in reset. A core in reset still copies the request toggle.
+     - ``reset_axi`` (command posted, AXI reset before the response, configuration and weights read back)
+   * - S4
+     - Three beats of a channel 0 carrier and three of a channel 1 carrier each claim a bank, their runs never start, and channel 2 hangs. A new run's first carrier can start before its last beat is written.
+     - Serious
+     - Only a committed (complete) carrier requests a load, ends a run or starts in the loop.
+     - ``group_switch`` (incomplete carriers before whole ones)
