@@ -1,0 +1,661 @@
+#!/usr/bin/env python3
+"""Write the bench's test cases (tests/cases/NAME.stim and NAME.exp)."""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dcmb_model as dm  # noqa: E402
+
+SEED = 20261221
+SYMBOL_SECONDS = 1008e-6
+
+
+def channel_word(enable, step, seg_a=13, seg_b=0, mod_a=2, mod_b=2, mod_c=2):
+    return (enable | step << 4 | seg_a << 8 | seg_b << 12
+            | mod_a << 16 | mod_b << 18 | mod_c << 20)
+
+
+def weight_address(channel, group, branch):
+    return channel << 12 | group << 5 | branch
+
+
+def to_q14(value):
+    real = int(np.clip(np.round(value.real * 16384), -32768, 32767))
+    imag = int(np.clip(np.round(value.imag * 16384), -32768, 32767))
+    return dm.pack(real, imag)
+
+
+# Signals
+
+class Scene:
+    """Branch gains and noise of one channel as the FFT cluster delivers it."""
+
+    def __init__(self, rng, snr_db):
+        self.rng = rng
+        amplitude = rng.lognormal(0.0, 0.25, 8)
+        weak = rng.choice(8, 3, replace=False)
+        amplitude[weak[0]] *= 0.3
+        amplitude[weak[1]] *= 0.15
+        amplitude[weak[2]] *= 0.01
+        phase = rng.uniform(0.0, 2 * math.pi, 8)
+        drift = rng.normal(0.0, 0.2, 8)
+        self.delay = np.repeat(rng.uniform(0.0, 0.1e-6, 8), 4)
+
+        # Each antenna's four partial FFTs add up to its full FFT, with the
+        # Doppler rotation between time segments.
+        antenna = np.arange(32) // 4
+        segment = np.arange(32) % 4
+        gains = amplitude[antenna] / 4 * np.exp(1j * (phase[antenna] + drift[antenna] * segment))
+        self.gains = gains * math.sqrt(2.0 / np.sum(np.abs(gains) ** 2))
+        self.noise = math.sqrt(np.mean(np.abs(self.gains) ** 2) * 0.25 / 10 ** (snr_db / 10))
+
+    def gains_at(self, carrier):
+        return self.gains * np.exp(-2j * math.pi * carrier * self.delay / SYMBOL_SECONDS)
+
+    def common_weight(self, carrier):
+        total = np.sum(self.gains_at(carrier))
+        return np.conj(total) * 0.25 / (abs(total) ** 2 * 0.25 + 32 * self.noise ** 2)
+
+    def sent(self, carrier, symbol, config):
+        if carrier > dm.LAST_CARRIER:
+            return complex(self.rng.choice(dm.LEVELS[2]), self.rng.choice(dm.LEVELS[2])) / 32768
+        kind = dm.carrier_class(carrier, symbol)
+        if kind == dm.CLASS_PILOT:
+            return dm.pilot_value(carrier) / 32768
+        if kind != dm.CLASS_DATA:
+            return self.rng.choice((-1, 1)) * dm.PILOT_LEVEL / 32768
+        code = dm.layer_code(carrier, config)
+        levels = dm.LEVELS[2 if code == 3 else code]
+        return complex(self.rng.choice(levels), self.rng.choice(levels)) / 32768
+
+    def samples(self, carrier, symbol, config):
+        noise = self.noise / math.sqrt(2) * (self.rng.standard_normal(32) + 1j * self.rng.standard_normal(32))
+        received = self.gains_at(carrier) * self.sent(carrier, symbol, config) + noise
+        return quantize(received)
+
+
+def quantize(values):
+    real = np.clip(np.round(np.real(values) * 32768), -32768, 32767).astype(int)
+    imag = np.clip(np.round(np.imag(values) * 32768), -32768, 32767).astype(int)
+    return [(int(r), int(i)) for r, i in zip(real, imag)]
+
+
+def beat_words(samples):
+    words = []
+    for antenna in range(8):
+        word = 0
+        for segment in range(4):
+            real, imag = samples[4 * antenna + segment]
+            word |= dm.pack(real, imag) << (32 * segment)
+        words.append(word)
+    return words
+
+
+# Command list
+
+class Case:
+    def __init__(self, name, seed_offset, covers):
+        self.name = name
+        self.covers = covers
+        self.rng = np.random.default_rng(SEED + seed_offset)
+        self.commands = []
+        self.scenes = {}
+        self.config = [dm.ChannelConfig() for _ in range(dm.CHANNELS)]
+
+        # Rough clock count: commands run in sequence, beats in the FFT queue beside them.
+        self.time = 0
+        self.queue_end = 0
+
+    def scene(self, channel):
+        if channel not in self.scenes:
+            self.scenes[channel] = Scene(self.rng, float(self.rng.uniform(25.0, 30.0)))
+        return self.scenes[channel]
+
+    def add(self, *command):
+        self.commands.append(list(command))
+
+    # Register port
+
+    def write(self, address, data, strobe=0xF, response=None):
+        self.add('write', address, data, strobe, response)
+        self.time += 16
+        if address == dm.ADDR_WCMD and data & 3 == 3:
+            self.time += 48
+        if address >= dm.ADDR_CHAN_CFG and strobe == 0xF:
+            channel = (address - dm.ADDR_CHAN_CFG) // 4
+            if channel < dm.CHANNELS and address % 4 == 0:
+                self.config[channel] = dm.ChannelConfig(data)
+
+    def post(self, address, data, strobe=0xF):
+        self.add('post', address, data, strobe, None)
+        self.time += 8
+        if address >= dm.ADDR_CHAN_CFG:
+            self.config[(address - dm.ADDR_CHAN_CFG) // 4] = dm.ChannelConfig(data)
+
+    def read(self, address, data=None, response=None):
+        self.add('read', address, data, response)
+        self.time += 16
+
+    def initialize(self, channel, weight):
+        self.write(dm.ADDR_INIT_WEIGHT, weight)
+        self.write(dm.ADDR_WADDR, weight_address(channel, 0, 0))
+        self.write(dm.ADDR_WCMD, 3)
+
+    def start_channel(self, channel, step, carrier, **layers):
+        """Initialize a channel from its scene's common weight at one carrier and enable it."""
+        scene = self.scene(channel)
+        self.initialize(channel, to_q14(scene.common_weight(carrier)))
+        self.write(dm.ADDR_CHAN_CFG + 4 * channel, channel_word(1, step, **layers))
+
+    def set_enable(self, channel, enable):
+        word = self.config[channel].word() & ~1 | enable
+        self.write(dm.ADDR_CHAN_CFG + 4 * channel, word)
+
+    def flush(self):
+        self.write(dm.ADDR_CTRL, 1)
+
+    # FFT port
+
+    def beats(self, channel, carrier, symbol, samples, antennas=range(8)):
+        words = beat_words(samples)
+        for antenna in antennas:
+            self.add('beat', channel, carrier, symbol, words[antenna])
+            self.queue_end = max(self.queue_end, self.time) + 2
+
+    def carrier(self, channel, carrier, symbol, antennas=range(8)):
+        samples = self.scene(channel).samples(carrier, symbol, self.config[channel])
+        self.beats(channel, carrier, symbol, samples, antennas)
+
+    def stream(self, channel, symbol, carriers, gap_chance=0.0, longest_gap=0):
+        for carrier in carriers:
+            self.carrier(channel, carrier, symbol)
+            if gap_chance and self.rng.random() < gap_chance:
+                self.gap(int(self.rng.integers(1, longest_gap + 1)))
+
+    def gap(self, cycles):
+        self.add('gap', cycles)
+        self.queue_end += cycles
+
+    # Flow
+
+    def sync(self):
+        self.add('sync')
+        self.time = max(self.time, self.queue_end) + 32
+
+    def drain(self):
+        self.add('drain')
+        self.time = max(self.time, self.queue_end + 48) + 64
+
+    def wait(self, cycles):
+        self.add('wait', cycles)
+        self.time += cycles
+
+    def ready(self, percent):
+        self.add('ready', percent)
+
+    def core_reset(self, cycles=16):
+        self.add('core_reset', cycles)
+        self.time += cycles
+        self.queue_end = self.time
+        self.config = [dm.ChannelConfig() for _ in range(dm.CHANNELS)]
+
+    def axi_reset(self, cycles=8):
+        self.add('axi_reset', cycles)
+        self.time += 2 * cycles
+
+    # Output
+
+    def write_files(self, directory):
+        model = dm.Model()
+        lines = model.run_commands(self.commands)
+        carriers = sum(1 for line in lines if line != 'phase')
+
+        with open(os.path.join(directory, self.name + '.stim'), 'w') as handle:
+            handle.write('# %s: written by model/gen_cases.py, seed %d\n' % (self.name, SEED))
+            for line in self.covers:
+                handle.write('# %s\n' % line)
+            for command in self.commands:
+                handle.write(dm.format_command(command) + '\n')
+        with open(os.path.join(directory, self.name + '.exp'), 'w') as handle:
+            handle.write('# %s: %d transfers\n' % (self.name, carriers))
+            for line in lines:
+                handle.write(line + '\n')
+
+        # The written text must give the same result when read back.
+        check = dm.Model()
+        again = check.run_commands(dm.read_stimulus(os.path.join(directory, self.name + '.stim')))
+        if again != lines:
+            raise dm.ModelError('%s.stim does not reproduce its expected outputs' % self.name)
+        return carriers, max(self.time, self.queue_end)
+
+
+# Cases
+
+def workload():
+    case = Case('workload', 1, [
+        'Sustained traffic in the stated order, measured for throughput:',
+        'four channel-symbols of three channels, 1,990 carriers, 15 group boundaries,',
+        'QPSK, 16QAM and 64QAM data, scattered pilots, the continual pilot at 5,616,',
+        'TMCC and AC carriers, no FFT gaps and dm_ready always high.'])
+    case.ready(100)
+    case.start_channel(0, 4, 2457, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
+    case.start_channel(5, 3, 4914, seg_a=1, seg_b=3, mod_a=0, mod_b=1, mod_c=2)
+    case.start_channel(9, 5, 1170, seg_a=1, seg_b=7, mod_a=0, mod_b=1, mod_c=2)
+    case.add('measure')
+    case.stream(0, 0x20, range(2457, 2925))
+    case.stream(5, 0x11, range(4914, 5617))
+    case.stream(9, 0x03, range(1170, 1638))
+    case.stream(0, 0x21, range(2457, 2808))
+    case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    case.read(dm.ADDR_DROPPED)
+    case.read(dm.ADDR_DISCARDED)
+    return case
+
+
+def backpressure():
+    case = Case('backpressure', 2, [
+        'dm_ready high in 30% of the cycles and random FFT gaps. Two channel-symbols',
+        'alternate in bursts at carrier boundaries, so runs of one group end early and',
+        'their group is loaded again after the write-back (load waits for write-back).'])
+    case.ready(100)
+    case.start_channel(2, 4, 0, seg_a=13, mod_a=1)
+    case.start_channel(7, 3, 585, seg_a=0, seg_b=13, mod_b=2)
+    case.ready(30)
+    first = list(range(0, 234))
+    second = list(range(585, 819))
+    sources = [(2, 5, first), (7, 6, second)]
+    turn = 0
+    while first or second:
+        channel, symbol, carriers = sources[turn]
+        if carriers:
+            count = int(case.rng.integers(10, 61))
+            case.stream(channel, symbol, carriers[:count], gap_chance=0.15, longest_gap=40)
+            del carriers[:count]
+        turn ^= 1
+    case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    return case
+
+
+def reset_core():
+    case = Case('reset_core', 3, [
+        'Core reset alone: in mid-traffic with the output slowed (prefix of the phase),',
+        'a beat in the first cycle after the release and a register read right after;',
+        'a stream resuming at beat 4 (dropped when the next tags arrive, DROPPED 1);',
+        'a posted channel initialization caught by a core reset (SLVERR);',
+        'a run held by a missing carrier, reset, then the re-initialized weights used exactly.',
+        'Configuration is written again after every reset.'])
+
+    # Phase 1: reset in mid-traffic
+    case.ready(100)
+    case.start_channel(4, 4, 0, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
+    case.ready(50)
+    case.stream(4, 1, range(0, 60))
+    case.wait(400)
+    case.core_reset()
+
+    # Phase 2: resume at beat 4
+    case.carrier(4, 60, 1, antennas=range(4, 8))
+    case.read(dm.ADDR_ID)
+    case.read(dm.ADDR_CHAN_CFG + 16)
+    case.read(dm.ADDR_IDLE)
+    case.sync()
+    case.ready(100)
+    case.initialize(4, to_q14(case.scene(4).common_weight(100) * 0.9))
+    case.write(dm.ADDR_CHAN_CFG + 16, channel_word(1, 4, seg_a=1, seg_b=12, mod_a=0, mod_b=2))
+    case.stream(4, 1, range(61, 117))
+    case.sync()
+    case.read(dm.ADDR_DROPPED)
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+
+    # Long command caught by a reset
+    case.write(dm.ADDR_INIT_WEIGHT, to_q14(case.scene(6).common_weight(200)))
+    case.write(dm.ADDR_WADDR, weight_address(6, 0, 0))
+    case.post(dm.ADDR_WCMD, 3)
+    case.core_reset()
+
+    # Phase 3: run held by a missing carrier
+    case.read(dm.ADDR_WADDR)
+    case.read(dm.ADDR_IDLE)
+    case.start_channel(6, 3, 117, seg_a=0, seg_b=13, mod_b=1)
+    case.stream(6, 2, range(117, 151))
+    case.sync()
+    case.wait(200)
+    case.core_reset()
+
+    # Phase 4: new weights only
+    case.read(dm.ADDR_CHAN_CFG + 24)
+    case.initialize(6, to_q14(case.scene(6).common_weight(170) * 1.1))
+    case.write(dm.ADDR_CHAN_CFG + 24, channel_word(1, 3, seg_a=0, seg_b=13, mod_b=1))
+    case.stream(6, 3, range(117, 234))
+    case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    case.read(dm.ADDR_DROPPED)
+    return case
+
+
+def reset_axi():
+    case = Case('reset_axi', 4, [
+        'AXI reset alone: during traffic (outputs carry on and match), a read in the',
+        'first cycle after the release, posted register and weight commands cut off by',
+        'an AXI reset before their response (each takes effect once, read back after).'])
+    case.ready(100)
+    case.start_channel(1, 4, 0, seg_a=1, seg_b=12, mod_a=1, mod_b=2)
+    case.initialize(8, to_q14(case.scene(8).common_weight(300)))
+    case.initialize(10, 0x20000000)
+
+    # Traffic through an AXI reset
+    case.stream(1, 9, range(0, 351))
+    case.wait(1500)
+    case.axi_reset()
+    case.read(dm.ADDR_ID)
+    case.read(dm.ADDR_CHAN_CFG + 4)
+    case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+
+    # Posted configuration write
+    case.post(dm.ADDR_CHAN_CFG + 32, channel_word(1, 6, seg_a=13, mod_a=2))
+    case.axi_reset()
+    case.read(dm.ADDR_CHAN_CFG + 32)
+
+    # Posted weight write
+    case.write(dm.ADDR_WADDR, weight_address(10, 5, 3))
+    case.write(dm.ADDR_WDATA, 0x1234EDCB)
+    case.post(dm.ADDR_WCMD, 2)
+    case.axi_reset()
+    case.read(dm.ADDR_IDLE)
+    case.write(dm.ADDR_WDATA, 0)
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+
+    # Posted initialization
+    case.write(dm.ADDR_INIT_WEIGHT, 0x0C00F800)
+    case.write(dm.ADDR_WADDR, weight_address(10, 7, 0))
+    case.post(dm.ADDR_WCMD, 3)
+    case.axi_reset()
+    case.read(dm.ADDR_WADDR)
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+    case.write(dm.ADDR_WADDR, weight_address(10, 5, 3))
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+
+    # Channel 8 runs on the posted configuration
+    case.stream(8, 0x40, range(234, 351))
+    case.wait(300)
+    case.axi_reset(12)
+    case.read(dm.ADDR_INIT_WEIGHT)
+    case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    return case
+
+
+def host_access():
+    case = Case('host_access', 5, [
+        'Register map: ID, reset values, strobes other than F, unmapped and unaligned',
+        'addresses, writes to read-only registers, STEP and SEG clamping, WADDR bits.',
+        'Weight read, write and initialization against an enabled channel, a disabled',
+        'channel whose run is open, a group above 47 (all SLVERR, WDATA unchanged) and an',
+        'idle channel (carried out, next symbol uses the new weights). IDLE bits at each',
+        'step, DELIVERED, DROPPED and DISCARDED, WCMD 0, FLUSH with no open run.'])
+    case.ready(100)
+
+    # Reset values
+    for address in (dm.ADDR_ID, dm.ADDR_CTRL, dm.ADDR_IDLE, dm.ADDR_DROPPED, dm.ADDR_DISCARDED,
+                    dm.ADDR_DELIVERED, dm.ADDR_INIT_WEIGHT, dm.ADDR_WADDR, dm.ADDR_WDATA, dm.ADDR_WCMD):
+        case.read(address)
+    for channel in range(dm.CHANNELS):
+        case.read(dm.ADDR_CHAN_CFG + 4 * channel)
+
+    # Unmapped, unaligned and read-only
+    for address in (0x018, 0x01C, 0x030, 0x0FC, 0x140, 0x200, 0xFFC, 0x001, 0x102):
+        case.read(address)
+    for address in (dm.ADDR_ID, dm.ADDR_IDLE, dm.ADDR_DROPPED, dm.ADDR_DISCARDED, dm.ADDR_DELIVERED,
+                    0x030, 0x141, 0x022):
+        case.write(address, 0xFFFFFFFF)
+    case.read(dm.ADDR_ID)
+
+    # Strobes
+    for strobe in (0x0, 0x1, 0x3, 0x7, 0x8, 0xE):
+        case.write(dm.ADDR_INIT_WEIGHT, 0xA5A5A5A5, strobe)
+    case.read(dm.ADDR_INIT_WEIGHT)
+    case.write(dm.ADDR_CHAN_CFG + 36, 0x00000001, 0x1)
+    case.write(dm.ADDR_CTRL, 1, 0x1)
+    case.write(dm.ADDR_WCMD, 3, 0x1)
+    case.read(dm.ADDR_CHAN_CFG + 36)
+    case.write(dm.ADDR_INIT_WEIGHT, 0x12345678)
+    case.read(dm.ADDR_INIT_WEIGHT)
+
+    # Field masks and clamping
+    case.write(dm.ADDR_WADDR, 0xFFFFFFFF)
+    case.read(dm.ADDR_WADDR)
+    case.write(dm.ADDR_WDATA, 0x89ABCDEF)
+    case.read(dm.ADDR_WDATA)
+    for word in (0x00000000, 0x00000010, 0x000000B0, 0x000000F0, 0x0000EE50, 0x0000D4A0,
+                 0xFFFFFFFE, 0x00000020):
+        case.write(dm.ADDR_CHAN_CFG + 36, word)
+        case.read(dm.ADDR_CHAN_CFG + 36)
+    case.write(dm.ADDR_WCMD, 0)
+    case.write(dm.ADDR_CTRL, 0)
+    case.write(dm.ADDR_CTRL, 1)
+
+    # Enabled channel: every command refused
+    case.start_channel(3, 4, 0, seg_a=1, seg_b=12, mod_a=1, mod_b=2)
+    case.read(dm.ADDR_IDLE)
+    case.write(dm.ADDR_WDATA, 0x0400FC00)
+    case.write(dm.ADDR_WADDR, weight_address(3, 0, 5))
+    for operation in (1, 2, 3):
+        case.write(dm.ADDR_WCMD, operation)
+    case.read(dm.ADDR_WDATA)
+
+    # Group above 47
+    for group in (48, 63):
+        case.write(dm.ADDR_WADDR, weight_address(5, group, 0))
+        for operation in (1, 2, 3):
+            case.write(dm.ADDR_WCMD, operation)
+    case.read(dm.ADDR_WDATA)
+
+    # Disabled channel with its run still open
+    case.stream(3, 0x0A, range(0, 71))
+    case.sync()
+    case.set_enable(3, 0)
+    case.read(dm.ADDR_IDLE)
+    case.write(dm.ADDR_WADDR, weight_address(3, 0, 5))
+    for operation in (1, 2, 3):
+        case.write(dm.ADDR_WCMD, operation)
+    case.read(dm.ADDR_WDATA)
+    case.flush()
+    case.drain()
+    case.read(dm.ADDR_IDLE)
+    case.read(dm.ADDR_DELIVERED)
+
+    # Idle channel: read, write, and the next symbol uses the new weights
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+    case.write(dm.ADDR_WDATA, 0)
+    case.write(dm.ADDR_WCMD, 2)
+    case.write(dm.ADDR_WADDR, weight_address(3, 0, 12))
+    case.write(dm.ADDR_WDATA, 0x0A00F600)
+    case.write(dm.ADDR_WCMD, 2)
+    case.write(dm.ADDR_WDATA, 0xFFFFFFFF)
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+    case.write(dm.ADDR_WADDR, weight_address(3, 0, 5))
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+    case.read(dm.ADDR_IDLE)
+    case.set_enable(3, 1)
+    case.read(dm.ADDR_IDLE)
+    case.stream(3, 0x0B, range(0, 117))
+    case.sync()
+    case.drain()
+
+    # Idle channel: initialization
+    case.set_enable(3, 0)
+    case.read(dm.ADDR_IDLE)
+    case.initialize(3, to_q14(case.scene(3).common_weight(300) * 0.8))
+    case.write(dm.ADDR_WADDR, weight_address(3, 47, 31))
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+    case.set_enable(3, 1)
+    case.stream(3, 0x0C, range(234, 351))
+    case.sync()
+    case.drain()
+
+    # Counters
+    case.carrier(11, 500, 0x0C)
+    case.carrier(3, 6000, 0x0C)
+    case.carrier(3, 400, 0x0C, antennas=range(0, 3))
+    case.stream(3, 0x0C, range(401, 468))
+    case.carrier(12, 401, 0x0C)
+    case.sync()
+    case.read(dm.ADDR_DROPPED)
+    case.read(dm.ADDR_DISCARDED)
+    case.read(dm.ADDR_IDLE)
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    case.read(dm.ADDR_IDLE)
+    return case
+
+
+def group_switch():
+    case = Case('group_switch', 6, [
+        'Group switching: three groups within 32 carriers with a 200-cycle stall, a run',
+        'that stops mid-group and resumes, then FLUSH; a new run of the same channel and',
+        'group while the previous run drains (all its updates seen); incomplete carriers',
+        'of two channels before whole carriers of a third (no hang, DROPPED 2).'])
+    case.ready(100)
+    case.start_channel(0, 4, 100, seg_a=13, mod_a=1)
+    case.start_channel(1, 4, 10, seg_a=13, mod_a=2)
+    case.start_channel(2, 3, 0, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
+    case.start_channel(3, 2, 0, seg_a=13, mod_a=2)
+
+    case.stream(0, 4, range(100, 121))
+    case.gap(200)
+    case.stream(0, 4, range(351, 356))
+    case.gap(300)
+    case.stream(0, 4, range(356, 361))
+    case.sync()
+    case.flush()
+    case.drain()
+
+    case.stream(3, 7, range(0, 61))
+    case.stream(3, 8, range(0, 117))
+    case.sync()
+    case.drain()
+
+    case.carrier(0, 361, 4, antennas=range(0, 3))
+    case.carrier(1, 10, 4, antennas=range(0, 3))
+    case.stream(2, 1, range(0, 117))
+    case.sync()
+    case.read(dm.ADDR_DROPPED)
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    return case
+
+
+def edges():
+    case = Case('edges', 7, [
+        'Edges: carriers 5,615 and 5,616 of channel 15 (5,616 ends group 47 and is the',
+        'continual pilot), discarded carriers inside a run (index above 5,616 and a',
+        'disabled channel), an all-zero carrier (exponent -128, weights unchanged), one',
+        'LSB in one branch (exponent -30), full-scale carriers (exponent 6, saturated',
+        'output), modulation code 3 in every layer and in one layer only.'])
+    case.ready(100)
+    case.start_channel(15, 2, 5590, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
+    case.start_channel(12, 5, 0, seg_a=13, mod_a=1)
+    case.start_channel(13, 3, 2592, seg_a=13, mod_a=3)
+    case.start_channel(14, 4, 1600, seg_a=0, seg_b=5, mod_b=3, mod_c=1)
+
+    # Top of the band, with discarded carriers in the run
+    for carrier in range(5590, 5617):
+        case.carrier(15, carrier, 0xFF)
+        if carrier == 5600:
+            case.carrier(15, 5617, 0xFF)
+        if carrier == 5605:
+            case.carrier(11, 5605, 0xFF)
+        if carrier == 5610:
+            case.carrier(15, 8191, 0xFF)
+    case.sync()
+    case.read(dm.ADDR_DISCARDED)
+
+    # Zero, one LSB and full scale
+    zero = [(0, 0)] * 32
+    one = [(0, 0)] * 32
+    one[7] = (1, 0)
+    full = [(-32768, -32768)] * 32
+    loud = [(32767, -32768 if branch % 2 else 32767) for branch in range(32)]
+    case.stream(12, 0x02, range(0, 100))
+    for carrier, samples in ((100, zero), (101, one), (102, zero), (103, one)):
+        case.beats(12, carrier, 0x02, samples)
+    case.stream(12, 0x02, range(104, 110))
+    for carrier, samples in ((110, full), (111, loud), (112, full)):
+        case.beats(12, carrier, 0x02, samples)
+    case.stream(12, 0x02, range(113, 117))
+    case.sync()
+    case.drain()
+    case.write(dm.ADDR_CHAN_CFG + 48, case.config[12].word() & ~1)
+    case.write(dm.ADDR_WADDR, weight_address(12, 0, 7))
+    case.write(dm.ADDR_WCMD, 1)
+    case.read(dm.ADDR_WDATA)
+
+    # Modulation code 3
+    case.stream(13, 0x05, range(2592, 2691))
+    case.stream(14, 0x06, range(1600, 1700))
+    case.stream(14, 0x06, range(2160, 2250))
+    case.sync()
+    case.flush()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    case.read(dm.ADDR_DISCARDED)
+    return case
+
+
+def interleaved():
+    case = Case('interleaved', 8, [
+        'Carrier-interleaved order of four channels, so every carrier is a run of one',
+        'and sees every earlier update of its group. Correctness at the lower rate.'])
+    case.ready(100)
+    case.start_channel(0, 3, 200, seg_a=13, mod_a=0)
+    case.start_channel(1, 4, 200, seg_a=13, mod_a=1)
+    case.start_channel(2, 5, 200, seg_a=13, mod_a=2)
+    case.start_channel(3, 4, 200, seg_a=0, seg_b=13, mod_b=2)
+    for carrier in range(200, 250):
+        for channel in range(4):
+            case.carrier(channel, carrier, 7)
+    case.sync()
+    case.flush()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    return case
+
+
+CASES = (workload, backpressure, reset_core, reset_axi, host_access, group_switch, edges, interleaved)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the bench test cases.')
+    parser.add_argument('--out', default='tests/cases')
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for build in CASES:
+        case = build()
+        carriers, cycles = case.write_files(args.out)
+        print('%-13s %5d carriers  about %6d clk cycles' % (case.name, carriers, cycles))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
