@@ -43,14 +43,17 @@ set_output_delay {*}$axi_clock -max 586 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # Test port, clk
-# The scan ports have no budget of their own. They get half a core cycle,
-# which the shift clock meets with room and which keeps the last flop of a
-# chain close to its pin.
+# The scan ports have no budget of their own. Chain ends get half a core
+# cycle, which the shift clock meets with room and which keeps the first and
+# last flop of a chain near their pins. scan_en changes cycles ahead of the
+# edge that it concerns, so its tree gets the whole cycle.
 set test_clock [at_mean_arrival clk]
-set_input_delay {*}$test_clock -max 366 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$test_clock -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$test_clock -max 366 [get_ports {scan_in[*]}]
+set_input_delay {*}$test_clock -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$test_clock -max 366 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_clock -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$test_clock -max 0 [get_ports scan_en]
+set_input_delay {*}$test_clock -min 0 [get_ports scan_en]
 
 # Asynchronous resets
 # rst_n is asynchronous and enters a two-flop synchronizer on clk. One clk

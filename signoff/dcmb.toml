@@ -9,6 +9,31 @@ synth = "build/flow/synth/dcmb.v"
 def = "build/flow/finish/dcmb.def"
 gds = "build/flow/finish/dcmb.gds"
 
+# Scan chain ends in both modes, half a core cycle as the SDC derives
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.366]
+output_ns = [0.0, 0.366]
+
+# Shift mode keeps the functional budgets in absolute time
+[[timing.port]]
+name = ["fft_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["dm_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.586]
+output_ns = [0.0, 0.586]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dcmb_func.sdc"]
