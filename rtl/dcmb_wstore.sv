@@ -1,0 +1,682 @@
+// Weight store: the weights of every channel and group in the single-port
+// macros, with the bank loads and write-backs that feed the lanes.
+// Runs are queued in commit order and loaded alternately into bank 0 and bank
+// 1 of every lane. A drained bank is read back over the link and written to
+// the macros before its next load. Host reads, writes and channel
+// initialization share the same one-job-at-a-time sequencer, so a host
+// read-modify-write is never split by a load or a write-back.
+module dcmb_wstore #(
+  parameter int LANES = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 test_enable,
+  input  logic [15:0]          chan_enable,
+
+  input  logic                 host_valid,
+  input  logic [1:0]           host_op,
+  input  logic [3:0]           host_chan,
+  input  logic [5:0]           host_group,
+  input  logic [4:0]           host_branch,
+  input  logic [31:0]          host_wdata,
+  input  logic [31:0]          init_weight,
+  output logic                 host_done,
+  output logic                 host_error,
+  output logic [31:0]          host_rdata,
+  output logic [15:0]          chan_busy,
+
+  input  logic                 run_push,
+  input  logic [3:0]           run_chan,
+  input  logic [5:0]           run_group,
+  output logic [1:0]           bank_loaded,
+  input  logic [1:0]           bank_drained,
+
+  output logic                 load_valid,
+  output logic                 load_bank,
+  output logic [2:0]           load_index,
+  output logic [LANES*128-1:0] load_data,
+  output logic                 wb_req,
+  output logic                 wb_bank,
+  output logic [2:0]           wb_index,
+  input  logic [LANES*128-1:0] wb_data
+);
+
+  localparam int CHANNELS = 16;
+  localparam int SERVED_CHANNELS = 8 * LANES;
+  localparam int GROUPS = 48;
+  localparam int ROWS = 3;
+  localparam int COLUMNS = 2 * LANES;
+  localparam int COLUMN_BITS = LANES == 2 ? 2 : 1;
+  // macro cycles per group, and link beats per bank
+  localparam int PARTS = 3 - LANES;
+  localparam int BEATS = 4 * PARTS;
+  localparam int LINEAR_BITS = LANES == 2 ? 10 : 11;
+  localparam int QUEUE_DEPTH = 32;
+
+  localparam logic [6:0] LOAD_LAST = 7'(BEATS + 3);
+  localparam logic [6:0] WRITEBACK_LAST = 7'(BEATS + 4);
+  localparam logic [6:0] READ_LAST = 7'd4;
+  localparam logic [6:0] WRITE_LAST = 7'd5;
+  localparam logic [6:0] INIT_LAST = 7'(GROUPS * PARTS + 1);
+
+  localparam logic [1:0] OP_READ = 2'd1;
+  localparam logic [1:0] OP_WRITE = 2'd2;
+  localparam logic [1:0] OP_INIT = 2'd3;
+
+  typedef enum logic [2:0] {
+    BANK_FREE,
+    BANK_LOADING,
+    BANK_LOADED,
+    BANK_DRAINED,
+    BANK_WRITING
+  } bank_state_t;
+
+  typedef enum logic [2:0] {
+    JOB_IDLE,
+    JOB_LOAD,
+    JOB_WRITEBACK,
+    JOB_READ,
+    JOB_WRITE,
+    JOB_INIT,
+    JOB_REFUSE
+  } job_kind_t;
+
+  // Link beat index of the s-th beat of a bank. With one lane the beats go
+  // out in macro read order, so beats 0, 1, 4, 5 come before 2, 3, 6, 7.
+  function automatic logic [2:0] beat_index(input logic [2:0] sequence_number);
+    if (LANES == 2) begin
+      return {1'b0, sequence_number[1:0]};
+    end
+    return {sequence_number[1], sequence_number[2], sequence_number[0]};
+  endfunction
+
+  // Macro address of a channel and group: 48c + g, doubled with one lane
+  function automatic logic [LINEAR_BITS-1:0] group_base(input logic [3:0] channel, input logic [5:0] group);
+    logic [9:0] channel_group;
+    channel_group = {channel, 5'd0} + {1'b0, channel, 4'd0} + {4'd0, group};
+    return LINEAR_BITS'(channel_group) << (PARTS - 1);
+  endfunction
+
+  logic gated_clk;
+  logic gate_enable;
+
+  // ---------------------------------------------------------------
+  // Free-running clock: run queue, host request, bank states, outputs
+  // ---------------------------------------------------------------
+
+  logic                   push_valid;
+  logic [3:0]             push_chan;
+  logic [5:0]             push_group;
+  logic [LINEAR_BITS-1:0] push_base;
+
+  logic [3:0]             queue_chan [QUEUE_DEPTH];
+  logic [LINEAR_BITS-1:0] queue_base [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [4:0]             queue_write_pointer;
+  logic [4:0]             queue_read_pointer;
+  logic                   head_take;
+  logic                   head_valid;
+  logic [3:0]             head_chan;
+  logic [LINEAR_BITS-1:0] head_base;
+
+  logic                   host_latched;
+  logic                   host_pending;
+  logic                   host_refuse;
+  logic [1:0]             host_op_held;
+  logic [3:0]             host_chan_held;
+  logic [5:0]             host_group_held;
+  logic [4:0]             host_branch_held;
+  logic [31:0]            host_wdata_held;
+  logic [LINEAR_BITS-1:0] host_linear;
+  logic [COLUMN_BITS-1:0] host_column;
+  logic [2:0]             host_sequence;
+  logic                   host_lane;
+
+  bank_state_t            bank_state [2];
+  logic [3:0]             bank_chan [2];
+  logic [LINEAR_BITS-1:0] bank_base [2];
+  logic                   next_bank;
+
+  logic [1:0]             writeback_wanted;
+  logic                   load_conflict;
+  logic                   load_wanted;
+  logic                   job_idle;
+  logic                   start_writeback;
+  logic                   start_load;
+  logic                   start_host;
+  logic                   job_start;
+  job_kind_t              start_kind;
+  logic [6:0]             start_last;
+  logic                   start_bank;
+  logic [LINEAR_BITS-1:0] start_linear;
+  logic                   bank_busy;
+
+  logic [2:0]             writeback_sequence;
+  logic [2:0]             writeback_sent;
+  logic [CHANNELS-1:0]    busy_next;
+
+  // state of the gated sequencer, read here
+  job_kind_t              job_kind;
+  logic [6:0]             job_step;
+  logic [6:0]             job_last;
+  logic                   job_bank;
+  logic                   job_end;
+  logic                   beat_valid;
+  logic [2:0]             beat_sequence;
+
+  // run push stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= run_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_chan <= run_chan;
+    push_group <= run_group;
+  end
+
+  assign push_base = group_base(push_chan, push_group);
+
+  // run queue
+  assign head_take = queue_valid[queue_read_pointer] && (!head_valid || start_load);
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_chan[queue_write_pointer] <= push_chan;
+      queue_base[queue_write_pointer] <= push_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push_valid) begin
+        queue_valid[queue_write_pointer] <= 1'b1;
+        queue_write_pointer <= queue_write_pointer + 5'd1;
+      end
+      if (head_take) begin
+        queue_valid[queue_read_pointer] <= 1'b0;
+        queue_read_pointer <= queue_read_pointer + 5'd1;
+        head_valid <= 1'b1;
+      end else if (start_load) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_chan <= queue_chan[queue_read_pointer];
+      head_base <= queue_base[queue_read_pointer];
+    end
+  end
+
+  // host request, checked one cycle after it arrives
+  always_ff @(posedge clk) begin
+    if (host_valid) begin
+      host_op_held <= host_op;
+      host_chan_held <= host_chan;
+      host_group_held <= host_group;
+      host_branch_held <= host_branch;
+      host_wdata_held <= host_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_latched <= 1'b0;
+      host_pending <= 1'b0;
+      host_refuse <= 1'b0;
+    end else begin
+      host_latched <= host_valid;
+      if (host_latched) begin
+        host_pending <= 1'b1;
+        host_refuse <= host_op_held == 2'd0
+                       || host_group_held >= 6'(GROUPS)
+                       || 32'(host_chan_held) >= SERVED_CHANNELS
+                       || chan_enable[host_chan_held]
+                       || chan_busy[host_chan_held];
+      end else if (job_end && job_kind inside {JOB_READ, JOB_WRITE, JOB_INIT, JOB_REFUSE}) begin
+        host_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Word of the weight within its group, and the macro address. With one
+  // lane the word's low bit picks the second macro cycle of the group.
+  always_ff @(posedge clk) begin
+    if (host_latched) begin
+      if (host_op_held == OP_INIT) begin
+        host_linear <= group_base(host_chan_held, 6'd0);
+      end else if (LANES == 2) begin
+        host_linear <= group_base(host_chan_held, host_group_held);
+      end else begin
+        host_linear <= group_base(host_chan_held, host_group_held) | LINEAR_BITS'(host_branch_held[3]);
+      end
+    end
+  end
+
+  assign host_column = LANES == 2 ? COLUMN_BITS'(host_branch_held[4:3]) : COLUMN_BITS'(host_branch_held[4]);
+  assign host_sequence = {1'b0, host_column[0], host_branch_held[2]};
+  assign host_lane = LANES == 2 ? host_branch_held[4] : 1'b0;
+
+  // job selection: write-backs first, then loads, then host commands
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      writeback_wanted[bank] = bank_state[bank] == BANK_DRAINED;
+    end
+  end
+
+  assign load_conflict = bank_state[!next_bank] != BANK_FREE && bank_base[!next_bank] == head_base;
+  assign load_wanted = head_valid && bank_state[next_bank] == BANK_FREE && !load_conflict;
+  assign job_idle = job_kind == JOB_IDLE;
+  assign start_writeback = job_idle && |writeback_wanted;
+  assign start_load = job_idle && !start_writeback && load_wanted;
+  assign start_host = job_idle && !start_writeback && !load_wanted && host_pending;
+  assign job_start = start_writeback || start_load || start_host;
+
+  always_comb begin
+    start_kind = JOB_IDLE;
+    start_last = 7'd0;
+    start_bank = 1'b0;
+    start_linear = host_linear;
+    if (start_writeback) begin
+      start_kind = JOB_WRITEBACK;
+      start_last = WRITEBACK_LAST;
+      start_bank = !writeback_wanted[0];
+      start_linear = bank_base[!writeback_wanted[0]];
+    end else if (start_load) begin
+      start_kind = JOB_LOAD;
+      start_last = LOAD_LAST;
+      start_bank = next_bank;
+      start_linear = head_base;
+    end else if (start_host) begin
+      if (host_refuse) begin
+        start_kind = JOB_REFUSE;
+        start_last = 7'd0;
+      end else if (host_op_held == OP_READ) begin
+        start_kind = JOB_READ;
+        start_last = READ_LAST;
+      end else if (host_op_held == OP_WRITE) begin
+        start_kind = JOB_WRITE;
+        start_last = WRITE_LAST;
+      end else begin
+        start_kind = JOB_INIT;
+        start_last = INIT_LAST;
+      end
+    end
+  end
+
+  // banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_bank <= 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_state[bank] <= BANK_FREE;
+      end
+    end else begin
+      if (start_load) begin
+        next_bank <= !next_bank;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        case (bank_state[bank])
+          BANK_FREE: begin
+            if (start_load && next_bank == 1'(bank)) begin
+              bank_state[bank] <= BANK_LOADING;
+            end
+          end
+          BANK_LOADING: begin
+            if (job_end && job_kind == JOB_LOAD && job_bank == 1'(bank)) begin
+              bank_state[bank] <= BANK_LOADED;
+            end
+          end
+          BANK_LOADED: begin
+            if (bank_drained[bank]) begin
+              bank_state[bank] <= BANK_DRAINED;
+            end
+          end
+          BANK_DRAINED: begin
+            if (start_writeback && start_bank == 1'(bank)) begin
+              bank_state[bank] <= BANK_WRITING;
+            end
+          end
+          BANK_WRITING: begin
+            if (job_end && job_kind == JOB_WRITEBACK && job_bank == 1'(bank)) begin
+              bank_state[bank] <= BANK_FREE;
+            end
+          end
+          default: begin
+            bank_state[bank] <= BANK_FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (start_load && next_bank == 1'(bank)) begin
+        bank_chan[bank] <= head_chan;
+        bank_base[bank] <= head_base;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_loaded <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_drained[bank]) begin
+          bank_loaded[bank] <= 1'b0;
+        end else if (job_end && job_kind == JOB_LOAD && job_bank == 1'(bank)) begin
+          bank_loaded[bank] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The gate opens for any job that can start or is under way, and the
+  // pending states above stay set until their job's last cycle.
+  always_comb begin
+    bank_busy = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_busy = bank_busy || bank_state[bank] inside {BANK_LOADING, BANK_DRAINED, BANK_WRITING};
+    end
+  end
+
+  assign gate_enable = rst || host_pending || load_wanted || bank_busy;
+
+  dcmb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // link requests and host answer
+  assign writeback_sequence = job_step[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+      load_bank <= 1'b0;
+      load_index <= '0;
+      wb_req <= 1'b0;
+      wb_bank <= 1'b0;
+      wb_index <= '0;
+      writeback_sent <= '0;
+      host_done <= 1'b0;
+      host_error <= 1'b0;
+    end else begin
+      load_valid <= beat_valid;
+      load_bank <= job_bank;
+      load_index <= beat_index(beat_sequence);
+      wb_req <= job_kind == JOB_WRITEBACK && job_step < 7'(BEATS);
+      wb_bank <= job_bank;
+      wb_index <= beat_index(writeback_sequence);
+      writeback_sent <= writeback_sequence;
+      host_done <= job_end && job_kind inside {JOB_READ, JOB_WRITE, JOB_INIT, JOB_REFUSE};
+      host_error <= job_kind == JOB_REFUSE;
+    end
+  end
+
+  // channel busy: queued, loading, loaded, draining or writing back
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      busy_next[channel] = (push_valid && push_chan == 4'(channel))
+                           || (head_valid && head_chan == 4'(channel));
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        busy_next[channel] = busy_next[channel] || (queue_valid[entry] && queue_chan[entry] == 4'(channel));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        busy_next[channel] = busy_next[channel] || (bank_state[bank] != BANK_FREE && bank_chan[bank] == 4'(channel));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chan_busy <= '0;
+    end else begin
+      chan_busy <= busy_next;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Gated clock: job sequencer, word registers and macros
+  // ---------------------------------------------------------------
+
+  logic [LINEAR_BITS-1:0] job_linear;
+  logic [ROWS-1:0]        job_row;
+  logic                   issue_valid;
+  logic                   issue_write;
+  logic                   issue_advance;
+  logic [COLUMNS-1:0]     issue_columns;
+  logic                   capture_valid [2];
+  logic [2:0]             capture_sequence [2];
+  logic [255:0]           assembly [COLUMNS];
+  logic [255:0]           macro_word [ROWS][COLUMNS];
+  logic [255:0]           column_word [COLUMNS];
+  logic [255:0]           modified_word [COLUMNS];
+  logic [LANES*128-1:0]   lane_beat;
+  logic [LANES*128-1:0]   load_data_held;
+  logic                   modify_now;
+  logic                   fill_now;
+
+  assign job_end = job_kind != JOB_IDLE && job_step == job_last;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      job_kind <= JOB_IDLE;
+      job_step <= '0;
+    end else if (job_start) begin
+      job_kind <= start_kind;
+      job_step <= '0;
+    end else if (job_end) begin
+      job_kind <= JOB_IDLE;
+    end else if (job_kind != JOB_IDLE) begin
+      job_step <= job_step + 7'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (job_start) begin
+      job_last <= start_last;
+      job_bank <= start_bank;
+      job_linear <= start_linear;
+      for (int row = 0; row < ROWS; row++) begin
+        job_row[row] <= start_linear[LINEAR_BITS-1:8] == (LINEAR_BITS-8)'(row);
+      end
+    end else if (issue_advance) begin
+      job_linear <= job_linear + LINEAR_BITS'(1);
+    end
+  end
+
+  // macro operations of each job
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_write = 1'b0;
+    issue_advance = 1'b0;
+    issue_columns = '1;
+    case (job_kind)
+      JOB_LOAD: begin
+        issue_valid = job_step == 7'd0 || (PARTS == 2 && job_step == 7'd4);
+        issue_advance = issue_valid;
+      end
+      JOB_WRITEBACK: begin
+        issue_valid = job_step == 7'd7 || (PARTS == 2 && job_step == 7'd11);
+        issue_write = 1'b1;
+        issue_advance = issue_valid;
+      end
+      JOB_READ: begin
+        issue_valid = job_step == 7'd0;
+        issue_columns = COLUMNS'(1) << host_column;
+      end
+      JOB_WRITE: begin
+        issue_valid = job_step == 7'd0 || job_step == 7'd4;
+        issue_write = job_step == 7'd4;
+        issue_columns = COLUMNS'(1) << host_column;
+      end
+      JOB_INIT: begin
+        issue_valid = job_step != 7'd0 && job_step != INIT_LAST;
+        issue_write = 1'b1;
+        issue_advance = issue_valid;
+      end
+      default: begin
+        issue_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // Macros with their word registers. The output registers follow the
+  // macro every cycle, and the macro holds its last read word.
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      logic         ram_enable;
+      logic         ram_write;
+      logic [7:0]   ram_address;
+      logic [255:0] ram_write_data;
+      logic [255:0] ram_read_data;
+      logic [255:0] word_out;
+
+      always_ff @(posedge gated_clk) begin
+        if (rst) begin
+          ram_enable <= 1'b0;
+        end else begin
+          ram_enable <= issue_valid && issue_columns[column]
+                        && job_linear[LINEAR_BITS-1:8] == (LINEAR_BITS-8)'(row);
+        end
+      end
+
+      always_ff @(posedge gated_clk) begin
+        ram_write <= issue_write;
+        ram_address <= job_linear[7:0];
+        ram_write_data <= assembly[column];
+        word_out <= ram_read_data;
+      end
+
+      dcmb_sp_ram u_ram (
+        .clk        (gated_clk),
+        .enable     (ram_enable),
+        .write      (ram_write),
+        .address    (ram_address),
+        .write_data (ram_write_data),
+        .read_data  (ram_read_data)
+      );
+
+      assign macro_word[row][column] = word_out;
+    end
+  end
+
+  // row of the job
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_word[column] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        column_word[column] = column_word[column] | ({256{job_row[row]}} & macro_word[row][column]);
+      end
+    end
+  end
+
+  // load beats, also used to pick out a host read
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+      beat_sequence <= '0;
+    end else if (job_start) begin
+      beat_valid <= 1'b0;
+      beat_sequence <= host_sequence;
+    end else if (job_kind == JOB_LOAD && job_step >= 7'd2 && job_step < 7'(BEATS + 2)) begin
+      beat_valid <= 1'b1;
+      beat_sequence <= beat_valid ? beat_sequence + 3'd1 : 3'd0;
+    end else begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_beat[128*lane +: 128] = column_word[2*lane + int'(beat_sequence[1])][128*beat_sequence[0] +: 128];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    load_data_held <= lane_beat;
+  end
+
+  assign load_data = load_data_held;
+
+  always_ff @(posedge gated_clk) begin
+    if (job_kind == JOB_READ && job_end) begin
+      host_rdata <= load_data_held[128*host_lane + 32*host_branch_held[1:0] +: 32];
+    end
+  end
+
+  // write-back beats arrive two cycles after their request
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      capture_valid[0] <= 1'b0;
+      capture_valid[1] <= 1'b0;
+    end else begin
+      capture_valid[0] <= wb_req;
+      capture_valid[1] <= capture_valid[0];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    capture_sequence[0] <= writeback_sent;
+    capture_sequence[1] <= capture_sequence[0];
+  end
+
+  // host word with one weight replaced
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      modified_word[column] = column_word[column];
+      modified_word[column][32*host_branch_held[2:0] +: 32] = host_wdata_held;
+    end
+  end
+
+  assign modify_now = job_kind == JOB_WRITE && job_step == 7'd3;
+  assign fill_now = job_kind == JOB_INIT && job_step == 7'd0;
+
+  // assembly of the words to write, one 128-bit half at a time
+  always_ff @(posedge gated_clk) begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (capture_valid[1] && capture_sequence[1][1] == 1'(column % 2) && capture_sequence[1][0] == 1'(half)) begin
+          assembly[column][128*half +: 128] <= wb_data[128*(column/2) +: 128];
+        end else if (modify_now && host_column == COLUMN_BITS'(column)) begin
+          assembly[column][128*half +: 128] <= modified_word[column][128*half +: 128];
+        end else if (fill_now) begin
+          assembly[column][128*half +: 128] <= {4{init_weight}};
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push_valid && queue_valid[queue_write_pointer]))
+        else $error("run queue overflow");
+      assert (!(host_valid && (host_latched || host_pending)))
+        else $error("host command while another is in progress");
+      for (int bank = 0; bank < 2; bank++) begin
+        assert (!(bank_drained[bank] && bank_state[bank] != BANK_LOADED))
+          else $error("bank %0d drained while not loaded", bank);
+      end
+    end
+  end
+
+endmodule
