@@ -110,6 +110,8 @@ class Case:
         # Rough clock count: commands run in sequence, beats in the FFT queue beside them.
         self.time = 0
         self.queue_end = 0
+        self.last_run = None
+        self.run_length = 0
 
     def scene(self, channel):
         if channel not in self.scenes:
@@ -161,21 +163,30 @@ class Case:
 
     # FFT port
 
-    def beats(self, channel, carrier, symbol, samples, antennas=range(8)):
+    def beats(self, channel, carrier, symbol, samples, antennas=range(8), gap_chance=0.0, longest_gap=0):
         words = beat_words(samples)
         for antenna in antennas:
             self.add('beat', channel, carrier, symbol, words[antenna])
             self.queue_end = max(self.queue_end, self.time) + 2
+            if gap_chance and self.rng.random() < gap_chance:
+                self.gap(int(self.rng.integers(1, longest_gap + 1)))
 
-    def carrier(self, channel, carrier, symbol, antennas=range(8)):
+    def carrier(self, channel, carrier, symbol, antennas=range(8), gap_chance=0.0, longest_gap=0):
         samples = self.scene(channel).samples(carrier, symbol, self.config[channel])
-        self.beats(channel, carrier, symbol, samples, antennas)
+        self.beats(channel, carrier, symbol, samples, antennas, gap_chance, longest_gap)
+
+        # A run start right after a short run waits for its bank.
+        run = (channel, symbol, dm.group_of(carrier))
+        if run != self.last_run:
+            if self.run_length < 3:
+                self.queue_end += 20
+            self.last_run = run
+            self.run_length = 0
+        self.run_length += 1
 
     def stream(self, channel, symbol, carriers, gap_chance=0.0, longest_gap=0):
         for carrier in carriers:
-            self.carrier(channel, carrier, symbol)
-            if gap_chance and self.rng.random() < gap_chance:
-                self.gap(int(self.rng.integers(1, longest_gap + 1)))
+            self.carrier(channel, carrier, symbol, gap_chance=gap_chance, longest_gap=longest_gap)
 
     def gap(self, cycles):
         self.add('gap', cycles)
@@ -238,10 +249,11 @@ class Case:
 
 def workload():
     case = Case('workload', 1, [
-        'Sustained traffic in the stated order, measured for throughput:',
-        'four channel-symbols of three channels, 1,990 carriers, 15 group boundaries,',
-        'QPSK, 16QAM and 64QAM data, scattered pilots, the continual pilot at 5,616,',
-        'TMCC and AC carriers, no FFT gaps and dm_ready always high.'])
+        'Specification, the loop and its cycle budget: sustained traffic in the stated',
+        'order, measured for throughput (dm_ready always high, no FFT gaps). Four',
+        'channel-symbols of three channels, 1,990 carriers, 15 group boundaries.',
+        'Carrier classes, layers and pilots: QPSK, 16QAM and 64QAM data, scattered',
+        'pilots, the continual pilot at 5,616, TMCC and AC carriers.'])
     case.ready(100)
     case.start_channel(0, 4, 2457, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
     case.start_channel(5, 3, 4914, seg_a=1, seg_b=3, mod_a=0, mod_b=1, mod_c=2)
@@ -261,9 +273,10 @@ def workload():
 
 def backpressure():
     case = Case('backpressure', 2, [
-        'dm_ready high in 30% of the cycles and random FFT gaps. Two channel-symbols',
-        'alternate in bursts at carrier boundaries, so runs of one group end early and',
-        'their group is loaded again after the write-back (load waits for write-back).'])
+        'Interface, demapper port: dm_ready high in 30% of the cycles. FFT port: random',
+        'gaps between beats and carriers. Two channel-symbols alternate in bursts, so runs',
+        'end mid-group and their group is loaded again after its write-back',
+        '(specification, group switching and the weight store).'])
     case.ready(100)
     case.start_channel(2, 4, 0, seg_a=13, mod_a=1)
     case.start_channel(7, 3, 585, seg_a=0, seg_b=13, mod_b=2)
@@ -276,7 +289,7 @@ def backpressure():
         channel, symbol, carriers = sources[turn]
         if carriers:
             count = int(case.rng.integers(10, 61))
-            case.stream(channel, symbol, carriers[:count], gap_chance=0.15, longest_gap=40)
+            case.stream(channel, symbol, carriers[:count], gap_chance=0.03, longest_gap=40)
             del carriers[:count]
         turn ^= 1
     case.sync()
@@ -287,17 +300,18 @@ def backpressure():
 
 def reset_core():
     case = Case('reset_core', 3, [
-        'Core reset alone: in mid-traffic with the output slowed (prefix of the phase),',
-        'a beat in the first cycle after the release and a register read right after;',
-        'a stream resuming at beat 4 (dropped when the next tags arrive, DROPPED 1);',
-        'a posted channel initialization caught by a core reset (SLVERR);',
-        'a run held by a missing carrier, reset, then the re-initialized weights used exactly.',
-        'Configuration is written again after every reset.'])
+        'Specification, clocks, resets and modes (rst_n alone), and interface, requests',
+        'that meet: a core reset in mid-traffic with the output slowed (the phase is a',
+        'prefix), a beat in the first cycle after the release and a register read right',
+        'after it; input rules: a stream resuming at beat 4, dropped when the next tags',
+        'arrive (DROPPED 1); a posted channel initialization caught by a core reset',
+        '(SLVERR); a run held by a missing carrier at the reset, then re-initialized',
+        'weights used exactly. The channel is configured again after every reset.'])
 
     # Phase 1: reset in mid-traffic
     case.ready(100)
     case.start_channel(4, 4, 0, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
-    case.ready(50)
+    case.ready(5)
     case.stream(4, 1, range(0, 60))
     case.wait(400)
     case.core_reset()
@@ -346,9 +360,11 @@ def reset_core():
 
 def reset_axi():
     case = Case('reset_axi', 4, [
-        'AXI reset alone: during traffic (outputs carry on and match), a read in the',
-        'first cycle after the release, posted register and weight commands cut off by',
-        'an AXI reset before their response (each takes effect once, read back after).'])
+        'Specification, clocks, resets and modes (axi_rst_n alone), and interface,',
+        'requests that meet: AXI resets during traffic (outputs carry on and match), a',
+        'read in the first cycle after each release, and a posted configuration write,',
+        'weight write and channel initialization cut off by an AXI reset before the',
+        'response (each takes effect once, read back afterwards).'])
     case.ready(100)
     case.start_channel(1, 4, 0, seg_a=1, seg_b=12, mod_a=1, mod_b=2)
     case.initialize(8, to_q14(case.scene(8).common_weight(300)))
@@ -404,12 +420,13 @@ def reset_axi():
 
 def host_access():
     case = Case('host_access', 5, [
-        'Register map: ID, reset values, strobes other than F, unmapped and unaligned',
-        'addresses, writes to read-only registers, STEP and SEG clamping, WADDR bits.',
-        'Weight read, write and initialization against an enabled channel, a disabled',
-        'channel whose run is open, a group above 47 (all SLVERR, WDATA unchanged) and an',
-        'idle channel (carried out, next symbol uses the new weights). IDLE bits at each',
-        'step, DELIVERED, DROPPED and DISCARDED, WCMD 0, FLUSH with no open run.'])
+        'Interface, registers: ID and reset values, strobes other than F, unmapped and',
+        'unaligned addresses, writes to read-only registers, STEP and SEG clamping, WADDR',
+        'bits that read 0, WCMD 0, FLUSH with no open run. Specification, host access:',
+        'weight read, write and initialization against an enabled channel, a disabled',
+        'channel whose run is open and a group above 47 (SLVERR, WDATA unchanged), and',
+        'against an idle channel (carried out, the next symbol uses the new weights).',
+        'IDLE at each step. Input rules: DELIVERED, DROPPED and DISCARDED.'])
     case.ready(100)
 
     # Reset values
@@ -532,10 +549,11 @@ def host_access():
 
 def group_switch():
     case = Case('group_switch', 6, [
-        'Group switching: three groups within 32 carriers with a 200-cycle stall, a run',
-        'that stops mid-group and resumes, then FLUSH; a new run of the same channel and',
-        'group while the previous run drains (all its updates seen); incomplete carriers',
-        'of two channels before whole carriers of a third (no hang, DROPPED 2).'])
+        'Specification, runs and groups, and group switching and the weight store:',
+        'three groups within 32 carriers with a 200-cycle stall, a run that stops',
+        'mid-group and resumes, then FLUSH; a new run of the same channel and group',
+        'while the previous one drains (all its updates seen); input rules: incomplete',
+        'carriers of two channels before whole carriers of a third (DROPPED 2).'])
     case.ready(100)
     case.start_channel(0, 4, 100, seg_a=13, mod_a=1)
     case.start_channel(1, 4, 10, seg_a=13, mod_a=2)
@@ -568,11 +586,12 @@ def group_switch():
 
 def edges():
     case = Case('edges', 7, [
-        'Edges: carriers 5,615 and 5,616 of channel 15 (5,616 ends group 47 and is the',
-        'continual pilot), discarded carriers inside a run (index above 5,616 and a',
-        'disabled channel), an all-zero carrier (exponent -128, weights unchanged), one',
-        'LSB in one branch (exponent -30), full-scale carriers (exponent 6, saturated',
-        'output), modulation code 3 in every layer and in one layer only.'])
+        'Specification, runs and groups: carriers 5,615 and 5,616 of channel 15 (5,616',
+        'ends group 47 and is the continual pilot). Input rules: carriers above 5,616,',
+        'of a disabled channel and an incomplete one inside a run (the run goes on).',
+        'Combining and the weight update: an all-zero carrier (exponent -128, weights',
+        'unchanged), one LSB in one branch (exponent -30), full-scale carriers',
+        '(exponent 6, saturated output), modulation code 3 in every layer and in one.'])
     case.ready(100)
     case.start_channel(15, 2, 5590, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
     case.start_channel(12, 5, 0, seg_a=13, mod_a=1)
@@ -588,8 +607,11 @@ def edges():
             case.carrier(11, 5605, 0xFF)
         if carrier == 5610:
             case.carrier(15, 8191, 0xFF)
+        if carrier == 5612:
+            case.carrier(14, 5612, 0xFF, antennas=range(0, 5))
     case.sync()
     case.read(dm.ADDR_DISCARDED)
+    case.read(dm.ADDR_DROPPED)
 
     # Zero, one LSB and full scale
     zero = [(0, 0)] * 32
@@ -625,8 +647,9 @@ def edges():
 
 def interleaved():
     case = Case('interleaved', 8, [
-        'Carrier-interleaved order of four channels, so every carrier is a run of one',
-        'and sees every earlier update of its group. Correctness at the lower rate.'])
+        'Interface, FFT port: carrier-interleaved order of four channels, so every',
+        'carrier is a run of one and sees every earlier update of its group',
+        '(specification, update order). Correctness at the lower rate.'])
     case.ready(100)
     case.start_channel(0, 3, 200, seg_a=13, mod_a=0)
     case.start_channel(1, 4, 200, seg_a=13, mod_a=1)
