@@ -253,7 +253,7 @@ def check_noise_free(rng):
 
 def check_convergence(rng):
     # Start 30% off the ideal weights; the loop must pull the error down.
-    for code in (0, 1):
+    for code in (0, 1, 2):
         sent, outputs = noise_free_run(rng, code, 3, 4, 0.3)
         errors = [abs(complex(*output[5]) - value) ** 2 for value, output in zip(sent, outputs)]
         first = np.mean(errors[:117])
