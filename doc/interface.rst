@@ -175,12 +175,13 @@ Addresses are byte addresses of 32-bit registers. Reads of a write-only field re
      - RW
      - Channel c (0 to 15): ENABLE in bit 0, STEP s in 7:4, SEG_A in 11:8, SEG_B in 15:12, MOD_A in 17:16, MOD_B in 19:18, MOD_C in 21:20; other bits read 0
 
-Every register resets to 0 on a core reset, except CHAN_CFG, which resets to 0x00000020 (disabled, STEP 2). STEP is stored clamped to 2 .. 10 and SEG_A and SEG_B to 0 .. 13. A modulation code selects QPSK (0), 16QAM (1), 64QAM (2), or combining without weight updates (3).
+Every register resets to 0 on a core reset, except CHAN_CFG, which resets to 0x00000020 (disabled, STEP 2), and IDLE, which shows status and so reads 0x0000FFFF after a core reset. STEP is stored clamped to 2 .. 10 and SEG_A and SEG_B to 0 .. 13. A modulation code selects QPSK (0), 16QAM (1), 64QAM (2), or combining without weight updates (3).
 
 Access rules:
 
 * A write takes effect only with ``s_axi_wstrb`` = 0xF. A write with any other strobe completes with SLVERR and changes nothing.
-* A read or write of an address not in the table, and a write to a read-only register, completes with SLVERR and changes nothing. Such a read returns 0.
+* A read or write of an address not in the table (including any address whose bits 1:0 are not zero), and a write to a read-only register, completes with SLVERR and changes nothing. Such a read returns 0. A read of CTRL or WCMD returns 0 with OKAY.
+* WCMD with code 0 completes with OKAY and does nothing, whatever the channel's state. The group check (above 47) applies to all three commands, initialization included.
 * A write to WCMD is answered only when its command has finished. A weight read or write takes a few cycles, and an initialization 48 cycles of ``clk`` plus the crossing. The command completes with SLVERR and changes nothing (WDATA included) when the channel is not idle or the group is above 47.
 * Channel initialization writes INIT_WEIGHT into every weight of the channel's 48 groups.
 
