@@ -1,0 +1,9 @@
+# Tool commands of the flow, included by the Makefile
+
+SYNTHESIS = gatesyn
+LAYOUT = laypnr -exit
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
+SIGNOFF = signoff
+
+# synthesis: script, output folder, LANES, threads, SDC, RTL files
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(4)
