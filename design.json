@@ -28,7 +28,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=reset_core", "+test=reset_axi",
+                 "+test=host_access", "+test=group_switch", "+test=edges", "+test=interleaved"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
