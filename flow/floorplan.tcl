@@ -1,0 +1,121 @@
+# Outline, macros, pins and taps
+
+source flow/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design dcmb
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f" $cell_area $macro_area $utilization]
+puts [format "floorplan: core %.3f x %.3f um = %.1f um2, aspect %.3f" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# Snap to the site and row grid of the core
+proc snap {value origin pitch} {
+  expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
+}
+
+# Weight macros
+# Lane l owns store columns 2l and 2l+1. Row r of the store is pair r of the
+# lane's row, counted from the west. The pin edges of a pair face each other
+# across the channel, so column 2l is mirrored.
+set weight_width 33.25
+set weight_height 84.0
+set pair_width [expr {2 * $weight_width + $pin_channel}]
+set row_width [expr {3 * $pair_width + 2 * $pair_gap}]
+set row_left [snap [expr {$core_right - $row_width}] $core_left $site_width]
+set band_height [expr {$core_height - 2 * $weight_height}]
+puts [format "floorplan: weight rows %.2f um wide from x = %.2f, band of %.2f um between them" \
+  $row_width $row_left $band_height]
+
+set weights 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $weight_master} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp $weight_path_pattern $name -> column row]} {
+    error "floorplan: no store column and row in $name"
+  }
+  set lane [expr {$column / 2}]
+  set half [expr {$column % 2}]
+  set x [expr {$row_left + $row * ($pair_width + $pair_gap) + $half * ($weight_width + $pin_channel)}]
+  set x [snap $x $core_left $site_width]
+  if {$lane == 0} {
+    set y [snap [expr {$core_top - $weight_height}] $core_bottom $row_height]
+  } else {
+    set y $core_bottom
+  }
+  set orient [expr {$half == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  incr weights
+}
+
+# Buffer macros, stacked at the lane's edge west of the lane logic
+set buffer_height 33.6
+set stack_pitch [expr {ceil($buffer_height / $row_height) * $row_height}]
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $buffer_master} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp $buffer_path_pattern $name -> lane half]} {
+    error "floorplan: no lane and half in $name"
+  }
+  set slot [expr {$half in {lo 0} ? 0 : 1}]
+  set x [snap [expr {$core_left + $buffer_west_offset}] $core_left $site_width]
+  if {$lane == 0} {
+    set y [snap [expr {$core_top - $buffer_height}] $core_bottom $row_height]
+    set y [expr {$y - $slot * $stack_pitch}]
+  } else {
+    set y [expr {$core_bottom + $slot * $stack_pitch}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  incr buffers
+}
+puts "floorplan: $weights weight macros and $buffers buffer macros placed"
+
+# Rows and taps, with a keep-out round every macro
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+set west_pins [get_ports {fft_*}]
+set east_pins [get_ports {dm_*}]
+set south_pins [concat [get_ports {s_axi_*}] [get_ports {scan_*}] [get_ports {clk rst_n axi_clk axi_rst_n}]]
+set band_bottom [expr {$core_bottom + $weight_height + $macro_halo}]
+set band_top [expr {$core_top - $weight_height - $macro_halo}]
+set south_end [expr {$row_left - $macro_halo}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:${band_bottom}-${band_top}
+set_io_pin_constraint -pin_names $south_pins -region bottom:${core_left}-${south_end}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 0.144
+
+report_design_area
+write_db $::env(OUT)

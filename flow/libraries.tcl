@@ -1,0 +1,13 @@
+# Kit and macro views, read by every stage
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+set_thread_count $::env(THREADS)

@@ -1,0 +1,22 @@
+# Picture of a placed layout from its DEF
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.3 \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} \
+  -display_option {Layers/M5 false} \
+  -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  -display_option {Layers/Pad false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PNG)

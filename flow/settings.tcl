@@ -1,0 +1,74 @@
+# Flow settings by stage; lengths in um
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_256x256.lef $platform/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set weight_master fakeram7_256x256
+set buffer_master fakeregfile_128x64
+
+# Floorplan
+set utilization 0.63
+set aspect_ratio 1.6
+set core_margin 2.16
+set pin_channel 16.2
+# The backs of neighbouring pairs stand twice the halo apart, so no row
+# too short for a tap is left between them.
+set pair_gap 2.16
+set macro_halo 1.08
+set buffer_west_offset 24.0
+set tap_distance 25
+# Weight macros are told apart by the store's column and row, read from
+# their instance path; buffer macros by lane and half.
+set weight_path_pattern {g_column\[([0-9]+)\]\.g_row\[([0-9]+)\]}
+set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(lo|hi)}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 43.2
+set m8_width 1.6
+set m8_pitch 43.2
+set m9_width 1.6
+set m9_pitch 43.2
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+# The macro grids stop short of the row keep-out, so that the core straps
+# still reach the rails next to a macro.
+set grid_halo 0.54
+
+# Placement
+set place_density 0.70
+set setup_margin 0
+set hold_margin 5
+
+# Scan
+set scan_chains 16
+set reset_ports {rst_n axi_rst_n}
