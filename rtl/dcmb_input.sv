@@ -100,6 +100,7 @@ module dcmb_input #(
   logic [7:0]   beat_symbol;
   logic [6:0]   beat_group;
   logic [19:0]  beat_fraction;
+  logic         beat_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,6 +127,7 @@ module dcmb_input #(
     beat_symbol <= capture_symbol;
     beat_group <= group_product[26:20];
     beat_fraction <= group_product[19:0];
+    beat_kept <= chan_enable[capture_chan] && capture_carrier <= LAST_CARRIER;
   end
 
   // Stage 2: buffer write, discard or commit, run marks
@@ -144,7 +146,7 @@ module dcmb_input #(
   logic                 previous_last;
 
   assign last_beat = beat_valid && beat_index == 3'd7;
-  assign discard = !chan_enable[beat_chan] || beat_carrier > LAST_CARRIER;
+  assign discard = !beat_kept;
   assign commit = last_beat && !discard;
   assign group = beat_group > LAST_GROUP ? 6'(LAST_GROUP) : beat_group[5:0];
   assign group_last = beat_carrier == LAST_CARRIER

@@ -120,9 +120,30 @@ module dcmb_lane #(
   );
 
   // Sample registers. A read beat is taken in the cycle after its read and
-  // then shifted down one branch per cycle.
-  logic [127:0] combine_samples;
-  logic [127:0] gradient_samples;
+  // then shifted down one branch per cycle. The gradient multiply uses the
+  // samples only as Booth multipliers, so they are kept encoded, and the
+  // branch in use is held once for each of its two product trees.
+  logic [127:0]     combine_samples;
+  logic [3:0][47:0] beat_digits;
+  logic [3:1][47:0] gradient_digits;
+  logic [47:0]      gradient_real_digits;
+  logic [47:0]      gradient_imag_digits;
+
+  for (genvar sample = 0; sample < 4; sample++) begin : g_beat_digits
+    dcmb_booth_encode u_real (
+      .value    (read_data[32*sample+16 +: 16]),
+      .negative (beat_digits[sample][47:40]),
+      .single   (beat_digits[sample][39:32]),
+      .double   (beat_digits[sample][31:24])
+    );
+
+    dcmb_booth_encode u_imag (
+      .value    (read_data[32*sample +: 16]),
+      .negative (beat_digits[sample][23:16]),
+      .single   (beat_digits[sample][15:8]),
+      .double   (beat_digits[sample][7:0])
+    );
+  end
 
   always_ff @(posedge loop_clk) begin
     if (phase[1:0] == 2'd1) begin
@@ -131,16 +152,20 @@ module dcmb_lane #(
       combine_samples <= combine_samples >> 32;
     end
     if (phase[1:0] == 2'd3) begin
-      gradient_samples <= read_data;
+      gradient_real_digits <= beat_digits[0];
+      gradient_imag_digits <= beat_digits[0];
+      gradient_digits <= beat_digits[3:1];
     end else begin
-      gradient_samples <= gradient_samples >> 32;
+      gradient_real_digits <= gradient_digits[1];
+      gradient_imag_digits <= gradient_digits[1];
+      gradient_digits <= gradient_digits >> 48;
     end
   end
 
   // weight banks
   logic [31:0]           weights [2][BRANCHES];
   logic                  write_valid;
-  logic                  write_bank;
+  logic [1:0][BRANCHES-1:0] write_select;
   logic [PHASE_BITS-1:0] write_branch;
   logic [31:0]           write_value;
   logic                  write_fire;
@@ -154,7 +179,7 @@ module dcmb_lane #(
       for (int branch = 0; branch < BRANCHES; branch++) begin
         if (load_valid && load_bank == 1'(bank) && load_index == 3'(branch / 4)) begin
           weights[bank][branch] <= load_data[32*(branch%4) +: 32];
-        end else if (write_fire && write_bank == 1'(bank) && write_branch == PHASE_BITS'(branch)) begin
+        end else if (write_fire && write_select[bank][branch]) begin
           weights[bank][branch] <= write_value;
         end
       end
@@ -189,54 +214,71 @@ module dcmb_lane #(
   // operand stage
   logic                  operand_older;
   logic                  operand_valid;
-  logic                  operand_bank;
   logic                  operand_parity;
   logic [PHASE_BITS-1:0] operand_branch;
-  logic [7:0]            sample_real_negative;
-  logic [7:0]            sample_real_single;
-  logic [7:0]            sample_real_double;
-  logic [7:0]            sample_imag_negative;
-  logic [7:0]            sample_imag_single;
-  logic [7:0]            sample_imag_double;
+  logic [47:0]           sample_digits;
 
   assign operand_older = phase < OPERAND_PHASE;
   assign operand_valid = operand_older ? flight_valid[1] : flight_valid[0];
-  assign operand_bank = operand_older ? flight_bank[1] : flight_bank[0];
   assign operand_parity = operand_older ? flight_slot[1][0] : flight_slot[0][0];
   assign operand_branch = phase - OPERAND_PHASE;
 
   dcmb_booth_encode u_sample_real_digits (
     .value    (combine_samples[31:16]),
-    .negative (sample_real_negative),
-    .single   (sample_real_single),
-    .double   (sample_real_double)
+    .negative (sample_digits[47:40]),
+    .single   (sample_digits[39:32]),
+    .double   (sample_digits[31:24])
   );
 
   dcmb_booth_encode u_sample_imag_digits (
     .value    (combine_samples[15:0]),
-    .negative (sample_imag_negative),
-    .single   (sample_imag_single),
-    .double   (sample_imag_double)
+    .negative (sample_digits[23:16]),
+    .single   (sample_digits[15:8]),
+    .double   (sample_digits[7:0])
   );
 
-  logic [31:0] operand_weight;
-  logic [31:0] operand_sample;
-  logic [7:0]  real_negative;
-  logic [7:0]  real_single;
-  logic [7:0]  real_double;
-  logic [7:0]  imag_negative;
-  logic [7:0]  imag_single;
-  logic [7:0]  imag_double;
+  // The weight to read is selected one cycle ahead, one-hot. Phases 0 and 1
+  // belong to the carrier that moves to the second position at the boundary.
+  logic [1:0][BRANCHES-1:0] operand_select;
+  logic                     select_bank;
+  logic [PHASE_BITS-1:0]    select_branch;
+  logic [31:0]              operand_read;
+
+  assign select_bank = phase == '0 ? flight_bank[1] : flight_bank[0];
+  assign select_branch = phase - OPERAND_PHASE + PHASE_BITS'(1);
 
   always_ff @(posedge loop_clk) begin
-    operand_weight <= weights[operand_bank][operand_branch];
-    operand_sample <= combine_samples[31:0];
-    real_negative <= sample_real_negative;
-    real_single <= sample_real_single;
-    real_double <= sample_real_double;
-    imag_negative <= sample_imag_negative;
-    imag_single <= sample_imag_single;
-    imag_double <= sample_imag_double;
+    operand_select <= '0;
+    operand_select[select_bank][select_branch] <= 1'b1;
+  end
+
+  always_comb begin
+    operand_read = '0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int branch = 0; branch < BRANCHES; branch++) begin
+        if (operand_select[bank][branch]) begin
+          operand_read = operand_read | weights[bank][branch];
+        end
+      end
+    end
+  end
+
+  // Operands are registered once per product tree, which keeps the load on
+  // every Booth select line to one multiply.
+  logic [31:0] real_weight;
+  logic [31:0] imag_weight;
+  logic [31:0] power_sample;
+  logic [47:0] real_digits;
+  logic [47:0] imag_digits;
+  logic [47:0] power_digits;
+
+  always_ff @(posedge loop_clk) begin
+    real_weight <= operand_read;
+    imag_weight <= operand_read;
+    power_sample <= combine_samples[31:0];
+    real_digits <= sample_digits;
+    imag_digits <= sample_digits;
+    power_digits <= sample_digits;
   end
 
   // Combining multiply, first stage: partial products of
@@ -246,75 +288,77 @@ module dcmb_lane #(
   logic [17:0][POWER_WIDTH-1:0] square_rows;
 
   dcmb_booth_rows #(.WIDTH(SUM_WIDTH)) u_rows_wr_xr (
-    .multiplicand (operand_weight[31:16]),
-    .negative     (real_negative),
-    .single       (real_single),
-    .double       (real_double),
+    .multiplicand (real_weight[31:16]),
+    .negative     (real_digits[47:40]),
+    .single       (real_digits[39:32]),
+    .double       (real_digits[31:24]),
     .rows         (product_real_rows[8:0])
   );
 
   dcmb_booth_rows #(.WIDTH(SUM_WIDTH)) u_rows_wi_xi (
-    .multiplicand (operand_weight[15:0]),
-    .negative     (~imag_negative),
-    .single       (imag_single),
-    .double       (imag_double),
+    .multiplicand (real_weight[15:0]),
+    .negative     (~real_digits[23:16]),
+    .single       (real_digits[15:8]),
+    .double       (real_digits[7:0]),
     .rows         (product_real_rows[17:9])
   );
 
   dcmb_booth_rows #(.WIDTH(SUM_WIDTH)) u_rows_wr_xi (
-    .multiplicand (operand_weight[31:16]),
-    .negative     (imag_negative),
-    .single       (imag_single),
-    .double       (imag_double),
+    .multiplicand (imag_weight[31:16]),
+    .negative     (imag_digits[23:16]),
+    .single       (imag_digits[15:8]),
+    .double       (imag_digits[7:0]),
     .rows         (product_imag_rows[8:0])
   );
 
   dcmb_booth_rows #(.WIDTH(SUM_WIDTH)) u_rows_wi_xr (
-    .multiplicand (operand_weight[15:0]),
-    .negative     (real_negative),
-    .single       (real_single),
-    .double       (real_double),
+    .multiplicand (imag_weight[15:0]),
+    .negative     (imag_digits[47:40]),
+    .single       (imag_digits[39:32]),
+    .double       (imag_digits[31:24]),
     .rows         (product_imag_rows[17:9])
   );
 
   dcmb_booth_rows #(.WIDTH(POWER_WIDTH)) u_rows_xr_xr (
-    .multiplicand (operand_sample[31:16]),
-    .negative     (real_negative),
-    .single       (real_single),
-    .double       (real_double),
+    .multiplicand (power_sample[31:16]),
+    .negative     (power_digits[47:40]),
+    .single       (power_digits[39:32]),
+    .double       (power_digits[31:24]),
     .rows         (square_rows[8:0])
   );
 
   dcmb_booth_rows #(.WIDTH(POWER_WIDTH)) u_rows_xi_xi (
-    .multiplicand (operand_sample[15:0]),
-    .negative     (imag_negative),
-    .single       (imag_single),
-    .double       (imag_double),
+    .multiplicand (power_sample[15:0]),
+    .negative     (power_digits[23:16]),
+    .single       (power_digits[15:8]),
+    .double       (power_digits[7:0]),
     .rows         (square_rows[17:9])
   );
 
-  logic [5:0][SUM_WIDTH-1:0]   partial_real;
-  logic [5:0][SUM_WIDTH-1:0]   partial_imag;
-  logic [5:0][POWER_WIDTH-1:0] partial_power;
+  // Full adders are slow cells in this kit, so the first stage stops after
+  // two levels of them, at eight rows.
+  logic [7:0][SUM_WIDTH-1:0]   partial_real;
+  logic [7:0][SUM_WIDTH-1:0]   partial_imag;
+  logic [7:0][POWER_WIDTH-1:0] partial_power;
 
-  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(18), .OUTPUTS(6)) u_reduce_real_a (
+  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(18), .OUTPUTS(8)) u_reduce_real_a (
     .rows_in  (product_real_rows),
     .rows_out (partial_real)
   );
 
-  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(18), .OUTPUTS(6)) u_reduce_imag_a (
+  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(18), .OUTPUTS(8)) u_reduce_imag_a (
     .rows_in  (product_imag_rows),
     .rows_out (partial_imag)
   );
 
-  dcmb_compressor #(.WIDTH(POWER_WIDTH), .INPUTS(18), .OUTPUTS(6)) u_reduce_power_a (
+  dcmb_compressor #(.WIDTH(POWER_WIDTH), .INPUTS(18), .OUTPUTS(8)) u_reduce_power_a (
     .rows_in  (square_rows),
     .rows_out (partial_power)
   );
 
-  logic [5:0][SUM_WIDTH-1:0]   stage_a_real;
-  logic [5:0][SUM_WIDTH-1:0]   stage_a_imag;
-  logic [5:0][POWER_WIDTH-1:0] stage_a_power;
+  logic [7:0][SUM_WIDTH-1:0]   stage_a_real;
+  logic [7:0][SUM_WIDTH-1:0]   stage_a_imag;
+  logic [7:0][POWER_WIDTH-1:0] stage_a_power;
 
   always_ff @(posedge loop_clk) begin
     stage_a_real <= partial_real;
@@ -327,17 +371,17 @@ module dcmb_lane #(
   logic [1:0][SUM_WIDTH-1:0]   product_imag;
   logic [1:0][POWER_WIDTH-1:0] square;
 
-  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(6), .OUTPUTS(2)) u_reduce_real_b (
+  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(8), .OUTPUTS(2)) u_reduce_real_b (
     .rows_in  (stage_a_real),
     .rows_out (product_real)
   );
 
-  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(6), .OUTPUTS(2)) u_reduce_imag_b (
+  dcmb_compressor #(.WIDTH(SUM_WIDTH), .INPUTS(8), .OUTPUTS(2)) u_reduce_imag_b (
     .rows_in  (stage_a_imag),
     .rows_out (product_imag)
   );
 
-  dcmb_compressor #(.WIDTH(POWER_WIDTH), .INPUTS(6), .OUTPUTS(2)) u_reduce_power_b (
+  dcmb_compressor #(.WIDTH(POWER_WIDTH), .INPUTS(8), .OUTPUTS(2)) u_reduce_power_b (
     .rows_in  (stage_a_power),
     .rows_out (square)
   );
@@ -392,8 +436,9 @@ module dcmb_lane #(
     end
   end
 
-  // scaled error from the slicer
-  logic [31:0] update;
+  // scaled error from the slicer, one copy per product tree
+  logic [31:0] gradient_real_update;
+  logic [31:0] gradient_imag_update;
   logic        apply;
   logic        apply_bank;
   logic        apply_parity;
@@ -405,71 +450,50 @@ module dcmb_lane #(
       apply <= update_apply && flight_valid[1];
     end
     if (phase == UPDATE_PHASE) begin
-      update <= update_value;
+      gradient_real_update <= update_value;
+      gradient_imag_update <= update_value;
       apply_bank <= flight_bank[1];
       apply_parity <= flight_slot[1][0];
     end
   end
 
   // Gradient multiply, first stage: u conj(x) as
-  // real = ur xr + ui xi, imag = ui xr + (-ur) xi
-  logic [7:0] update_real_negative;
-  logic [7:0] update_real_single;
-  logic [7:0] update_real_double;
-  logic [7:0] update_imag_negative;
-  logic [7:0] update_imag_single;
-  logic [7:0] update_imag_double;
-
-  dcmb_booth_encode u_update_real_digits (
-    .value    (update[31:16]),
-    .negative (update_real_negative),
-    .single   (update_real_single),
-    .double   (update_real_double)
-  );
-
-  dcmb_booth_encode u_update_imag_digits (
-    .value    (update[15:0]),
-    .negative (update_imag_negative),
-    .single   (update_imag_single),
-    .double   (update_imag_double)
-  );
-
+  // real = ur xr + ui xi, imag = ui xr + ur (-xi)
   logic [17:0][GRADIENT_WIDTH-1:0] gradient_real_rows;
   logic [17:0][GRADIENT_WIDTH-1:0] gradient_imag_rows;
 
-  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_xr_ur (
-    .multiplicand (gradient_samples[31:16]),
-    .negative     (update_real_negative),
-    .single       (update_real_single),
-    .double       (update_real_double),
+  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_ur_xr (
+    .multiplicand (gradient_real_update[31:16]),
+    .negative     (gradient_real_digits[47:40]),
+    .single       (gradient_real_digits[39:32]),
+    .double       (gradient_real_digits[31:24]),
     .rows         (gradient_real_rows[8:0])
   );
 
-  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_xi_ui (
-    .multiplicand (gradient_samples[15:0]),
-    .negative     (update_imag_negative),
-    .single       (update_imag_single),
-    .double       (update_imag_double),
+  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_ui_xi (
+    .multiplicand (gradient_real_update[15:0]),
+    .negative     (gradient_real_digits[23:16]),
+    .single       (gradient_real_digits[15:8]),
+    .double       (gradient_real_digits[7:0]),
     .rows         (gradient_real_rows[17:9])
   );
 
-  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_xr_ui (
-    .multiplicand (gradient_samples[31:16]),
-    .negative     (update_imag_negative),
-    .single       (update_imag_single),
-    .double       (update_imag_double),
+  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_ui_xr (
+    .multiplicand (gradient_imag_update[15:0]),
+    .negative     (gradient_imag_digits[47:40]),
+    .single       (gradient_imag_digits[39:32]),
+    .double       (gradient_imag_digits[31:24]),
     .rows         (gradient_imag_rows[8:0])
   );
 
-  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_xi_ur (
-    .multiplicand (gradient_samples[15:0]),
-    .negative     (~update_real_negative),
-    .single       (update_real_single),
-    .double       (update_real_double),
+  dcmb_booth_rows #(.WIDTH(GRADIENT_WIDTH)) u_rows_ur_xi (
+    .multiplicand (gradient_imag_update[31:16]),
+    .negative     (~gradient_imag_digits[23:16]),
+    .single       (gradient_imag_digits[15:8]),
+    .double       (gradient_imag_digits[7:0]),
     .rows         (gradient_imag_rows[17:9])
   );
 
-  // The Booth digits of u are formed in this stage, so it stops at eight rows.
   logic [7:0][GRADIENT_WIDTH-1:0] partial_gradient_real;
   logic [7:0][GRADIENT_WIDTH-1:0] partial_gradient_imag;
 
@@ -490,11 +514,11 @@ module dcmb_lane #(
   logic                  gradient_a_parity;
   logic [PHASE_BITS-1:0] gradient_a_branch;
   logic                  gradient_b_valid;
-  logic                  gradient_b_bank;
+  logic [1:0][BRANCHES-1:0] gradient_b_select;
   logic                  gradient_b_parity;
   logic [PHASE_BITS-1:0] gradient_b_branch;
   logic                  gradient_c_valid;
-  logic                  gradient_c_bank;
+  logic [1:0][BRANCHES-1:0] gradient_c_select;
   logic                  gradient_c_parity;
   logic [PHASE_BITS-1:0] gradient_c_branch;
   logic                  write_parity;
@@ -547,6 +571,19 @@ module dcmb_lane #(
   assign below_imag = (gradient_b_imag[0][14:0] ^ gradient_b_imag[1][14:0])
                     ^ {gradient_b_imag[0][13:0] | gradient_b_imag[1][13:0], 1'b0};
 
+  logic [31:0] stored_weight;
+
+  always_comb begin
+    stored_weight = '0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int branch = 0; branch < BRANCHES; branch++) begin
+        if (gradient_b_select[bank][branch]) begin
+          stored_weight = stored_weight | weights[bank][branch];
+        end
+      end
+    end
+  end
+
   logic [17:0] step_real;
   logic [17:0] step_imag;
   logic        sticky_real;
@@ -558,7 +595,7 @@ module dcmb_lane #(
     step_imag <= resolved_imag;
     sticky_real <= |below_real;
     sticky_imag <= |below_imag;
-    old_weight <= weights[gradient_b_bank][gradient_b_branch];
+    old_weight <= stored_weight;
   end
 
   // fourth stage: round half to even, add, saturate
@@ -607,13 +644,14 @@ module dcmb_lane #(
     gradient_a_bank <= apply_bank;
     gradient_a_parity <= apply_parity;
     gradient_a_branch <= gradient_branch;
-    gradient_b_bank <= gradient_a_bank;
+    gradient_b_select <= '0;
+    gradient_b_select[gradient_a_bank][gradient_a_branch] <= 1'b1;
     gradient_b_parity <= gradient_a_parity;
     gradient_b_branch <= gradient_a_branch;
-    gradient_c_bank <= gradient_b_bank;
+    gradient_c_select <= gradient_b_select;
     gradient_c_parity <= gradient_b_parity;
     gradient_c_branch <= gradient_b_branch;
-    write_bank <= gradient_c_bank;
+    write_select <= gradient_c_select;
     write_parity <= gradient_c_parity;
     write_branch <= gradient_c_branch;
   end

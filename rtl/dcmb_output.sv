@@ -41,9 +41,15 @@ module dcmb_output (
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
+  logic [3:0] count_kept;
+  logic [3:0] count_popped;
   logic       pop;
 
+  // dm_ready arrives late in the cycle, so it only selects between counts
+  // prepared without it.
   assign pop = count != '0 && (!dm_valid || dm_ready);
+  assign count_kept = count + 4'(push);
+  assign count_popped = count_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -69,7 +75,7 @@ module dcmb_output (
     end else begin
       write_pointer <= write_pointer + 3'(push);
       read_pointer <= read_pointer + 3'(pop);
-      count <= count + 4'(push) - 4'(pop);
+      count <= pop ? count_popped : count_kept;
       credit <= pop;
       count_delivered <= dm_valid && dm_ready;
       if (pop) begin

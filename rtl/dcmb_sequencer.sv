@@ -62,8 +62,9 @@ module dcmb_sequencer #(
   queued_t              queue [SLOTS];
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS:0]   waiting;
-  queued_t              head_carrier;
-  logic                 head_present;
+  logic [3:0]           head_chan;
+  logic [12:0]          head_carrier;
+  logic [7:0]           head_symbol;
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
@@ -77,12 +78,40 @@ module dcmb_sequencer #(
     end
   end
 
-  assign head_carrier = queue[head];
-  assign head_present = waiting != '0;
+  assign head_chan = queue[head].chan;
+  assign head_carrier = queue[head].carrier;
+  assign head_symbol = queue[head].symbol;
+
+  // The decision reads the head's run flags from registers. They are
+  // prepared for both possible heads of the next cycle, with a commit into
+  // either slot taken straight from the input stage.
+  logic                 head_present;
+  logic                 head_run_start;
+  logic                 head_run_last;
+  logic [SLOT_BITS-1:0] head_after;
+  logic [1:0]           flags_here;
+  logic [1:0]           flags_after;
+
+  assign head_after = head + SLOT_BITS'(1);
+
+  always_comb begin
+    if (commit_valid && commit_slot == head) begin
+      flags_here = {commit_run_start, commit_run_last};
+    end else begin
+      flags_here = {queue[head].run_start, queue[head].run_last};
+    end
+    if (commit_valid && commit_slot == head_after) begin
+      flags_after = {commit_run_start, commit_run_last};
+    end else begin
+      flags_after = {queue[head_after].run_start, queue[head_after].run_last};
+    end
+  end
 
   // run and bank state
   logic                          advance;
+  logic                          at_last;
   logic [3:0]                    credits;
+  logic                          credit_available;
   logic                          run_bank;
   logic                          last_open;
   logic                          tail_ended;
@@ -96,7 +125,7 @@ module dcmb_sequencer #(
   // The run of the last started carrier goes on while the next carrier (queued
   // or still to come) belongs to it.
   assign current_bank = ~run_bank;
-  assign run_continues = last_open && (head_present ? !head_carrier.run_start : !tail_ended);
+  assign run_continues = last_open && (head_present ? !head_run_start : !tail_ended);
   assign new_bank_ready = bank_loaded[run_bank] && !bank_active[run_bank] && !bank_waiting[run_bank];
 
   // slot decision
@@ -105,48 +134,61 @@ module dcmb_sequencer #(
   logic hold;
   logic advance_next;
 
-  assign boundary = !advance || phase == LAST_PHASE;
-  assign start = boundary && head_present && credits != '0 && (!head_carrier.run_start || new_bank_ready);
-  assign hold = boundary && (head_present ? credits == '0 : run_continues);
+  assign boundary = !advance || at_last;
+  assign start = boundary && head_present && credit_available && (!head_run_start || new_bank_ready);
+  assign hold = boundary && (head_present ? !credit_available : run_continues);
   assign advance_next = !hold;
+
+  logic [SLOT_BITS:0]    waiting_next;
+  logic [3:0]            credits_next;
+  logic [PHASE_BITS-1:0] phase_next;
+
+  assign waiting_next = waiting + (SLOT_BITS+1)'(commit_valid) - (SLOT_BITS+1)'(start);
+  assign credits_next = credits + 4'(out_credit) - 4'(start);
+  assign phase_next = advance ? phase + PHASE_BITS'(1) : phase;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       advance <= 1'b1;
       phase <= LAST_PHASE;
+      at_last <= 1'b1;
       flight_valid <= '0;
       head <= '0;
       waiting <= '0;
+      head_present <= 1'b0;
       credits <= 4'(CREDITS);
+      credit_available <= 1'b1;
       run_bank <= 1'b0;
       last_open <= 1'b0;
       tail_ended <= 1'b0;
     end else begin
       advance <= advance_next;
-      if (advance) begin
-        phase <= phase + PHASE_BITS'(1);
-      end
-      if (advance && phase == LAST_PHASE) begin
+      phase <= phase_next;
+      at_last <= phase_next == LAST_PHASE;
+      if (advance && at_last) begin
         flight_valid <= {flight_valid[1:0], start};
       end else if (start) begin
         flight_valid[0] <= 1'b1;
       end
-      head <= head + SLOT_BITS'(start);
-      waiting <= waiting + (SLOT_BITS+1)'(commit_valid) - (SLOT_BITS+1)'(start);
-      credits <= credits + 4'(out_credit) - 4'(start);
+      head <= start ? head_after : head;
+      waiting <= waiting_next;
+      head_present <= waiting_next != '0;
+      credits <= credits_next;
+      credit_available <= credits_next != '0;
       if (start) begin
-        last_open <= !head_carrier.run_last;
+        last_open <= !head_run_last;
       end
-      if (start && head_carrier.run_start) begin
+      if (start && head_run_start) begin
         run_bank <= ~run_bank;
       end
       tail_ended <= flush_mark || (tail_ended && !commit_valid);
     end
+    {head_run_start, head_run_last} <= start ? flags_after : flags_here;
   end
 
   // carriers in flight: the one in its first slot, then the two before it
   always_ff @(posedge clk) begin
-    if (advance && phase == LAST_PHASE) begin
+    if (advance && at_last) begin
       flight_slot[2] <= flight_slot[1];
       flight_slot[1] <= flight_slot[0];
       flight_bank_all[2] <= flight_bank_all[1];
@@ -154,10 +196,10 @@ module dcmb_sequencer #(
     end
     if (start) begin
       flight_slot[0] <= head;
-      flight_bank_all[0] <= head_carrier.run_start ? run_bank : current_bank;
-      start_chan <= head_carrier.chan;
-      start_carrier <= head_carrier.carrier;
-      start_symbol <= head_carrier.symbol;
+      flight_bank_all[0] <= head_run_start ? run_bank : current_bank;
+      start_chan <= head_chan;
+      start_carrier <= head_carrier;
+      start_symbol <= head_symbol;
     end
   end
 
@@ -190,7 +232,7 @@ module dcmb_sequencer #(
     end else begin
       bank_drained <= drain;
       for (int bank = 0; bank < 2; bank++) begin
-        if (start && head_carrier.run_start && run_bank == 1'(bank)) begin
+        if (start && head_run_start && run_bank == 1'(bank)) begin
           bank_active[bank] <= 1'b1;
         end else if (drain[bank]) begin
           bank_active[bank] <= 1'b0;

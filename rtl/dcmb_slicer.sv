@@ -43,15 +43,15 @@ module dcmb_slicer #(
   // Phases of the slot. The lookups run in the carrier's first slot, the
   // arithmetic in its second, one stage per phase.
   localparam logic [PHASE_BITS-1:0] LOOKUP_TAGS = PHASE_BITS'(0);
-  localparam logic [PHASE_BITS-1:0] LOOKUP_SEGMENT = PHASE_BITS'(1);
-  localparam logic [PHASE_BITS-1:0] LOOKUP_LAYER = PHASE_BITS'(2);
-  localparam logic [PHASE_BITS-1:0] LOOKUP_PRBS = PHASE_BITS'(3);
+  localparam int LOOKUP_SEGMENT = 1;
+  localparam int LOOKUP_LAYER = 2;
+  localparam int LOOKUP_PRBS = 3;
   localparam logic [PHASE_BITS-1:0] LOOKUP_DONE = PHASE_BITS'(BRANCHES - 1);
-  localparam logic [PHASE_BITS-1:0] STAGE_CAPTURE = PHASE_BITS'(6);
-  localparam logic [PHASE_BITS-1:0] STAGE_SUM = PHASE_BITS'(7);
-  localparam logic [PHASE_BITS-1:0] STAGE_SATURATE = PHASE_BITS'(8);
-  localparam logic [PHASE_BITS-1:0] STAGE_ERROR = PHASE_BITS'(9);
-  localparam logic [PHASE_BITS-1:0] STAGE_SHIFT = PHASE_BITS'(10);
+  localparam int STAGE_CAPTURE = 6;
+  localparam int STAGE_SUM = 7;
+  localparam int STAGE_SATURATE = 8;
+  localparam int STAGE_ERROR = 9;
+  localparam int STAGE_SHIFT = 10;
 
   // classes and slicer modes
   localparam logic [1:0] CLASS_DATA = 2'd0;
@@ -151,25 +151,25 @@ module dcmb_slicer #(
     end
   endfunction
 
-  logic lookup_tags_enable;
-  logic lookup_segment_enable;
-  logic lookup_layer_enable;
-  logic lookup_done_enable;
-  logic capture_enable;
-  logic sum_enable;
-  logic saturate_enable;
-  logic error_enable;
-  logic shift_enable;
+  // Enables of the stages. Within a slot the loop never holds, so the enable
+  // of phase p is registered from phase p-1; only phase 0 can follow a hold.
+  logic        lookup_tags_enable;
+  logic [10:1] at_phase;
+  logic        at_last_phase;
 
   assign lookup_tags_enable = loop_enable && phase == LOOKUP_TAGS;
-  assign lookup_segment_enable = loop_enable && phase == LOOKUP_SEGMENT;
-  assign lookup_layer_enable = loop_enable && phase == LOOKUP_LAYER;
-  assign lookup_done_enable = loop_enable && phase == LOOKUP_DONE;
-  assign capture_enable = loop_enable && phase == STAGE_CAPTURE;
-  assign sum_enable = loop_enable && phase == STAGE_SUM;
-  assign saturate_enable = loop_enable && phase == STAGE_SATURATE;
-  assign error_enable = loop_enable && phase == STAGE_ERROR;
-  assign shift_enable = loop_enable && phase == STAGE_SHIFT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_phase <= '0;
+      at_last_phase <= 1'b0;
+    end else begin
+      for (int step = 1; step <= 10; step++) begin
+        at_phase[step] <= loop_enable && phase == PHASE_BITS'(step - 1);
+      end
+      at_last_phase <= loop_enable && phase == LOOKUP_DONE - PHASE_BITS'(1);
+    end
+  end
 
   // Lookup 1: compares on the carrier index, channel configuration
   logic [21:4] config_word;
@@ -239,15 +239,27 @@ module dcmb_slicer #(
     end
   end
 
-  // Lookup 2: segment position and class. Carrier 5,616 counts as the last
-  // carrier of segment 12, because the thermometer stops at 12.
-  logic [3:0] segment;
-  logic [1:0] carrier_class;
+  // Lookup 2: segment position and class. The thermometer of segment
+  // boundaries becomes one-hot, which selects the segment's constants.
+  // Carrier 5,616 counts as the last carrier of segment 12.
+  logic [12:0] segment_hot;
+  logic [12:0] base;
+  logic [3:0]  number;
+  logic [10:0] start_value;
+  logic [1:0]  carrier_class;
+
+  assign segment_hot = {lookup_segment_above, 1'b1} & ~{1'b0, lookup_segment_above};
 
   always_comb begin
-    segment = '0;
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
-      segment = segment + 4'(lookup_segment_above[bit_index]);
+    base = '0;
+    number = '0;
+    start_value = '0;
+    for (int index = 0; index < 13; index++) begin
+      if (segment_hot[index]) begin
+        base = base | 13'(SEGMENT_CARRIERS * index);
+        number = number | SEGMENT_NUMBER[index];
+        start_value = start_value | PRBS_START[index];
+      end
     end
     if (lookup_pilot) begin
       carrier_class = CLASS_PILOT;
@@ -267,11 +279,11 @@ module dcmb_slicer #(
   logic [1:0]  segment_class;
 
   always_ff @(posedge clk) begin
-    if (lookup_segment_enable) begin
+    if (at_phase[LOOKUP_SEGMENT]) begin
       segment_carrier <= lookup_carrier;
-      segment_base <= 13'(SEGMENT_CARRIERS) * 13'(segment);
-      segment_number <= SEGMENT_NUMBER[segment];
-      segment_prbs <= PRBS_START[segment];
+      segment_base <= base;
+      segment_number <= number;
+      segment_prbs <= start_value;
       segment_class <= carrier_class;
     end
   end
@@ -309,7 +321,7 @@ module dcmb_slicer #(
   logic [5:0]  layer_shift_base;
 
   always_ff @(posedge clk) begin
-    if (lookup_layer_enable) begin
+    if (at_phase[LOOKUP_LAYER]) begin
       prbs_offset <= 9'(segment_carrier - segment_base);
       prbs_state <= segment_prbs;
       layer_mode <= mode;
@@ -325,7 +337,7 @@ module dcmb_slicer #(
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 5; pair++) begin
-      if (loop_enable && phase == LOOKUP_PRBS + PHASE_BITS'(pair)) begin
+      if (at_phase[LOOKUP_PRBS+pair]) begin
         if (pair == 0) begin
           prbs_jumped[pair] <= jump_pair(prbs_state, prbs_offset, 0);
         end else begin
@@ -359,10 +371,10 @@ module dcmb_slicer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       info_valid <= 1'b0;
-    end else if (lookup_done_enable) begin
+    end else if (at_last_phase) begin
       info_valid <= start_valid;
     end
-    if (lookup_done_enable) begin
+    if (at_last_phase) begin
       info_chan <= start_chan;
       info_carrier <= start_carrier;
       info_symbol <= start_symbol;
@@ -380,15 +392,17 @@ module dcmb_slicer #(
   logic [LANES-1:0][36:0] captured_power;
 
   always_ff @(posedge clk) begin
-    if (capture_enable) begin
+    if (at_phase[STAGE_CAPTURE]) begin
       captured_real <= lane_sum_real;
       captured_imag <= lane_sum_imag;
       captured_power <= lane_power;
     end
   end
 
-  // Stage 21: cross-lane sum with half an LSB added. A tie in the 14 bits
-  // dropped is flagged so the next stage can round it to even.
+  // Stage 21: cross-lane sum with half an LSB added, rounded to even. At a
+  // tie in the 14 bits dropped the biased value is the upper neighbour, and
+  // clearing its LSB gives the even one. The value is registered twice,
+  // because the threshold compares load it heavily.
   logic [37:0] biased_real;
   logic [37:0] biased_imag;
   logic [13:0] dropped_real;
@@ -410,51 +424,55 @@ module dcmb_slicer #(
     end
   end
 
-  logic [23:0] rounded_real;
-  logic [23:0] rounded_imag;
-  logic        tie_real;
-  logic        tie_imag;
+  logic [23:0] even_real;
+  logic [23:0] even_imag;
+  logic [23:0] decide_real;
+  logic [23:0] decide_imag;
   logic [36:0] power;
 
   always_ff @(posedge clk) begin
-    if (sum_enable) begin
-      rounded_real <= biased_real[37:14];
-      rounded_imag <= biased_imag[37:14];
-      tie_real <= dropped_real == 14'h2000;
-      tie_imag <= dropped_imag == 14'h2000;
+    if (at_phase[STAGE_SUM]) begin
+      even_real <= {biased_real[37:15], biased_real[14] & (dropped_real != 14'h2000)};
+      even_imag <= {biased_imag[37:15], biased_imag[14] & (dropped_imag != 14'h2000)};
+      decide_real <= {biased_real[37:15], biased_real[14] & (dropped_real != 14'h2000)};
+      decide_imag <= {biased_imag[37:15], biased_imag[14] & (dropped_imag != 14'h2000)};
       power <= power_sum;
     end
   end
 
-  // Stage 22: round to even, saturate, decide the level index, exponent
-  logic [23:0] even_real;
-  logic [23:0] even_imag;
-
-  assign even_real = {rounded_real[23:1], rounded_real[0] & ~tie_real};
-  assign even_imag = {rounded_imag[23:1], rounded_imag[0] & ~tie_imag};
-
-  function automatic logic [2:0] level_index(logic [23:0] value, logic [1:0] slicer_mode);
+  // Stage 22: saturate, compare with the thresholds, find the exponent
+  // Threshold compares; the level index is formed in the next stage.
+  // Thresholds 0 of both tables are one compare.
+  typedef struct packed {
     logic [6:0] above_64;
-    logic [2:0] above_16;
+    logic       above_16_high;
+    logic       above_16_low;
+  } compares_t;
+
+  function automatic compares_t compare(logic [23:0] value);
     for (int threshold = 0; threshold < 7; threshold++) begin
-      above_64[threshold] = $signed(value) >= $signed(THRESHOLDS_64QAM[threshold]);
+      compare.above_64[threshold] = $signed(value) >= $signed(THRESHOLDS_64QAM[threshold]);
     end
-    for (int threshold = 0; threshold < 3; threshold++) begin
-      above_16[threshold] = $signed(value) >= $signed(THRESHOLDS_16QAM[threshold]);
-    end
+    compare.above_16_high = $signed(value) >= $signed(THRESHOLDS_16QAM[2]);
+    compare.above_16_low = $signed(value) >= $signed(THRESHOLDS_16QAM[0]);
+  endfunction
+
+  function automatic logic [2:0] level_index(compares_t compares, logic [1:0] slicer_mode);
+    logic [6:0] above;
+    above = compares.above_64;
     case (slicer_mode)
       MODE_64QAM: begin
-        level_index[2] = above_64[3];
-        level_index[1] = above_64[3] ? above_64[5] : above_64[1];
-        level_index[0] = above_64[{level_index[2:1], 1'b0}];
+        level_index[2] = above[3];
+        level_index[1] = above[3] ? above[5] : above[1];
+        level_index[0] = above[{level_index[2:1], 1'b0}];
       end
       MODE_16QAM: begin
         level_index[2] = 1'b0;
-        level_index[1] = above_16[1];
-        level_index[0] = above_16[1] ? above_16[2] : above_16[0];
+        level_index[1] = above[3];
+        level_index[0] = above[3] ? compares.above_16_high : compares.above_16_low;
       end
       default: begin
-        level_index = {2'b00, above_64[3]};
+        level_index = {2'b00, above[3]};
       end
     endcase
   endfunction
@@ -490,8 +508,8 @@ module dcmb_slicer #(
 
   logic [15:0] output_real;
   logic [15:0] output_imag;
-  logic [2:0]  index_real;
-  logic [2:0]  index_imag;
+  compares_t   compares_real;
+  compares_t   compares_imag;
   logic [7:0]  exponent;
   logic [5:0]  shift;
   logic        carrier_updates;
@@ -499,22 +517,27 @@ module dcmb_slicer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       carrier_updates <= 1'b0;
-    end else if (saturate_enable) begin
+    end else if (at_phase[STAGE_SATURATE]) begin
       carrier_updates <= info_valid && info_may_update && !power_zero;
     end
-    if (saturate_enable) begin
+    if (at_phase[STAGE_SATURATE]) begin
       output_real <= saturate(even_real);
       output_imag <= saturate(even_imag);
-      index_real <= level_index(even_real, info_mode);
-      index_imag <= level_index(even_imag, info_mode);
+      compares_real <= compare(decide_real);
+      compares_imag <= compare(decide_imag);
       exponent <= power_zero ? 8'h80 : 8'(power_top) - 8'd30;
       shift <= power_top + info_shift_base;
     end
   end
 
   // Stage 23: reference point and error; the carrier goes to the output
+  logic [2:0]  index_real;
+  logic [2:0]  index_imag;
   logic [15:0] reference_real;
   logic [15:0] reference_imag;
+
+  assign index_real = level_index(compares_real, info_mode);
+  assign index_imag = level_index(compares_imag, info_mode);
 
   always_comb begin
     case (info_mode)
@@ -537,25 +560,33 @@ module dcmb_slicer #(
     endcase
   end
 
+  typedef struct packed {
+    logic       left;
+    logic [4:0] right_amount;
+    logic [4:0] left_amount;
+  } shift_t;
+
   logic [16:0] error_real;
   logic [16:0] error_imag;
-  logic [5:0]  error_shift;
+  shift_t      shift_real;
+  shift_t      shift_imag;
   logic        error_updates;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       error_updates <= 1'b0;
-    end else if (error_enable) begin
+    end else if (at_phase[STAGE_ERROR]) begin
       error_updates <= carrier_updates;
     end
-    if (error_enable) begin
+    if (at_phase[STAGE_ERROR]) begin
       error_real <= {reference_real[15], reference_real} - {output_real[15], output_real};
       error_imag <= {reference_imag[15], reference_imag} - {output_imag[15], output_imag};
-      error_shift <= shift;
+      shift_real <= '{left: shift[5], right_amount: shift[4:0], left_amount: 5'(-shift)};
+      shift_imag <= '{left: shift[5], right_amount: shift[4:0], left_amount: 5'(-shift)};
     end
   end
 
-  assign out_valid = loop_enable && phase == STAGE_ERROR && info_valid;
+  assign out_valid = at_phase[STAGE_ERROR] && info_valid;
   assign out_data = {output_real, output_imag};
   assign out_exp = exponent;
   assign out_chan = info_chan;
@@ -575,19 +606,17 @@ module dcmb_slicer #(
     logic        overflow;
   } scaled_t;
 
-  function automatic scaled_t scale(logic [16:0] error, logic [5:0] amount);
+  function automatic scaled_t scale(logic [16:0] error, shift_t amount);
     logic [33:0] window;
-    logic [4:0]  left_amount;
     logic [16:0] outside;
-    scale.left = amount[5];
+    scale.left = amount.left;
     scale.negative = error[16];
-    window = 34'($signed({error, 17'd0}) >>> amount[4:0]);
+    window = 34'($signed({error, 17'd0}) >>> amount.right_amount);
     scale.quotient = window[33:17];
     scale.increment = window[16] && (window[15:0] != '0 || window[17]);
-    left_amount = 5'(-amount);
-    outside = (error ^ {17{error[16]}}) & ~(17'h07FFF >> left_amount);
-    scale.shifted = 16'(error << left_amount);
-    scale.overflow = outside != '0 || (left_amount >= 5'd16 && error[16]);
+    outside = (error ^ {17{error[16]}}) & ~(17'h07FFF >> amount.left_amount);
+    scale.shifted = 16'(error << amount.left_amount);
+    scale.overflow = outside != '0 || (amount.left_amount >= 5'd16 && error[16]);
   endfunction
 
   scaled_t scaled_real;
@@ -597,12 +626,12 @@ module dcmb_slicer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       scaled_updates <= 1'b0;
-    end else if (shift_enable) begin
+    end else if (at_phase[STAGE_SHIFT]) begin
       scaled_updates <= error_updates;
     end
-    if (shift_enable) begin
-      scaled_real <= scale(error_real, error_shift);
-      scaled_imag <= scale(error_imag, error_shift);
+    if (at_phase[STAGE_SHIFT]) begin
+      scaled_real <= scale(error_real, shift_real);
+      scaled_imag <= scale(error_imag, shift_imag);
     end
   end
 
