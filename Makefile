@@ -80,8 +80,11 @@ check: $(BUILD)/place/dcmb.odb
 early: $(BUILD)/place/dcmb.odb
 	$(SIGNOFF) run signoff/dcmb.toml --early $(BUILD)/place/dcmb.def --out build/signoff_early
 
+# The picture is drawn fine enough to show every cell, then cut to 16
+# colours (pngquant, from Debian) to stay small.
 picture: $(BUILD)/place/dcmb.odb
-	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	pngquant --force --output $(BUILD)/place/placement.png 16 $(BUILD)/place/placement_full.png
 
 clean:
 	rm -rf $(BUILD)

@@ -61,7 +61,7 @@ set weights 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $weight_master} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp $weight_path_pattern $name -> column row]} {
+  if {![regexp $weight_column_pattern $name -> column] || ![regexp $weight_row_pattern $name -> row]} {
     error "floorplan: no store column and row in $name"
   }
   set lane [expr {$column / 2}]
@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
   if {![regexp $buffer_path_pattern $name -> lane half]} {
     error "floorplan: no lane and half in $name"
   }
-  set slot [expr {$half in {lo 0} ? 0 : 1}]
+  set slot [expr {$half eq "low" ? 0 : 1}]
   set x [snap [expr {$core_left + $buffer_west_offset}] $core_left $site_width]
   if {$lane == 0} {
     set y [snap [expr {$core_top - $buffer_height}] $core_bottom $row_height]

@@ -7,7 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.3 \
+save_image -resolution 0.25 \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M3 false} \
   -display_option {Layers/M4 false} \

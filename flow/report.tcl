@@ -17,5 +17,6 @@ report_checks -path_delay min -group_count 20 -fields {slew cap input_pins fanou
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 
-# Congestion estimate
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
+# Congestion
+set routable [check_routability -report_file $reports/congestion.rpt]
+puts "report: routable $routable"

@@ -39,8 +39,9 @@ set buffer_west_offset 24.0
 set tap_distance 25
 # Weight macros are told apart by the store's column and row, read from
 # their instance path; buffer macros by lane and half.
-set weight_path_pattern {g_column\[([0-9]+)\]\.g_row\[([0-9]+)\]}
-set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(lo|hi)}
+set weight_column_pattern {g_column\[([0-9]+)\]}
+set weight_row_pattern {g_row\[([0-9]+)\]}
+set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(low|high)}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
