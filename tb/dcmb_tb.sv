@@ -8,7 +8,7 @@ module dcmb_tb;
   localparam real MIN_CARRIERS_PER_US = 79.3;
   localparam int STALL_CYCLES = 20000;
   localparam int QUIET_CYCLES = 512;
-  localparam int CORE_RESET_HOLD = 16;
+  localparam int POWER_ON_RESET_CYCLES = 16;
 
   // A reset takes effect within 4 cycles of the pin (two synchronizer and two
   // distribution stages) and clears the outputs at the next edge, so outputs
@@ -710,7 +710,7 @@ module dcmb_tb;
     end
 
     // power-on reset of both domains
-    repeat (CORE_RESET_HOLD) @(posedge clk);
+    repeat (POWER_ON_RESET_CYCLES) @(posedge clk);
     @(posedge axi_clk);
     step_to_quarter();
     rst_n = 1'b1;
