@@ -352,6 +352,8 @@ module dcmb_tb;
     got = '{chan: dm_chan, carrier: dm_carrier, symbol: dm_symbol,
             carrier_class: dm_class, exponent: dm_exp, data: dm_data};
 
+    // Nothing is judged before the power-on reset has acted, because a netlist
+    // starts from random state.
     if (rst_n && dm_held && (dm_valid !== 1'b1 || got !== dm_held_value)) begin
       fail($sformatf("demapper output changed before dm_ready: held %s, now dm_valid %b with %s",
                      show_carrier(dm_held_value), dm_valid, show_carrier(got)));
@@ -359,7 +361,7 @@ module dcmb_tb;
     dm_held = rst_n && dm_valid === 1'b1 && dm_ready !== 1'b1;
     dm_held_value = got;
 
-    if (dm_valid === 1'b1 && dm_ready === 1'b1) begin
+    if (core_reset_seen && dm_valid === 1'b1 && dm_ready === 1'b1) begin
       outputs_received++;
       if (expected_index >= phase_ends[phases_started]) begin
         fail($sformatf("output %s arrived after the last expected line of its phase", show_carrier(got)));
