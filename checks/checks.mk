@@ -1,0 +1,68 @@
+# Project checks of the targets that sign-off does not measure, included by the Makefile
+
+include tools/sim.mk
+
+CHECKS := build/checks
+MACRO_MODELS := rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
+CELL_MODELS := $(CHECKS)/cells/cells.f
+
+.PHONY: xprop scan utilization vt-mix leakage clock-tree check-selftest
+
+# Kit cell models under the LVT and SLVT names, for the netlist runs
+$(CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py $(@D)
+
+# Four-state run on the RTL and on the synthesized netlist
+xprop: $(BUILD)/synth/dcmb.v $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xprop
+	$(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(RTL) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop/rtl.log 2>&1 || { tail -20 $(CHECKS)/xprop/rtl.log; exit 1; }
+	@grep ' PASS$$' $(CHECKS)/xprop/rtl.log
+	$(call simulate_netlist,xprop_tb,tb/xprop_tb.sv $< $(MACRO_MODELS),$(CELL_MODELS)) > $(CHECKS)/xprop/synth.log 2>&1 || { tail -20 $(CHECKS)/xprop/synth.log; exit 1; }
+	@grep ' PASS$$' $(CHECKS)/xprop/synth.log
+
+# Scan shift through every chain of the placed, stitched netlist
+$(CHECKS)/scan/dcmb.v: $(BUILD)/place/dcmb.odb
+	@mkdir -p $(@D)
+	DEF=$(BUILD)/place/dcmb.def OUT=$@ $(LAYOUT) checks/write_netlist.tcl > $(@D)/netlist.log 2>&1
+
+scan: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
+	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $(CHECKS)/scan/chains.txt
+	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $< $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
+	@grep ' PASS$$' $(CHECKS)/scan/log.txt
+
+# Starting utilization of the floorplan, and the figures of the placed design
+utilization: $(BUILD)/floorplan/dcmb.odb $(BUILD)/place/dcmb.odb
+	python3 checks/utilization.py $(BUILD)/floorplan/dcmb.def --min 62.5 --max 63.5
+	python3 checks/utilization.py $(BUILD)/place/dcmb.def --report-only
+
+vt-mix: $(BUILD)/place/dcmb.odb
+	python3 checks/vt_mix.py --report-only $(BUILD)/place/dcmb.def
+
+leakage: $(BUILD)/place/dcmb.odb
+	python3 checks/leakage.py $(BUILD)/place/dcmb.def
+
+clock-tree: $(BUILD)/cts/dcmb.def
+	@mkdir -p $(CHECKS)/clock_tree
+	for corner in slow fast; do \
+	  DEF=$< SDC=$(FUNC_SDC) CORNER=$$corner $(LAYOUT) checks/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/clock_tree/$$corner.log; exit 1; }; \
+	  grep '^clock_tree' $(CHECKS)/clock_tree/$$corner.log || exit 1; \
+	done
+
+# Each check seen to fail: generated inputs, a netlist with two scan inputs
+# crossed, and RTL whose AXI reset no longer clears busy
+check-selftest: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
+	python3 checks/vt_mix.py --selftest
+	python3 checks/utilization.py --selftest
+	python3 checks/leakage.py --selftest
+	python3 checks/scan_chains.py --selftest
+	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $< > $(CHECKS)/scan/crossed.v
+	! cmp -s $< $(CHECKS)/scan/crossed.v
+	! $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/crossed.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
+	grep ' FAIL$$' $(CHECKS)/scan/crossed.log
+	rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad/rtl
+	cp $(RTL) $(CHECKS)/xprop_bad/rtl/
+	sed -i "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}" $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
+	! cmp -s rtl/dcmb_axi.sv $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
+	! $(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop_bad/log.txt 2>&1
+	grep ' FAIL$$' $(CHECKS)/xprop_bad/log.txt
