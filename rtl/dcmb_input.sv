@@ -1,6 +1,6 @@
 // Input stage at the west edge.
 // Beats are captured straight from the port and counted per carrier. A carrier
-// whose tags change before its eighth beat is dropped; at its eighth beat it
+// whose tags change before its eighth beat is dropped. At its eighth beat it
 // is discarded or committed, and a committed carrier keeps its buffer slot
 // until the loop releases it. The stage finds each carrier's group and marks
 // where runs start and end.

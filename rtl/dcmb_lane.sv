@@ -53,7 +53,8 @@ module dcmb_lane #(
   localparam int GRADIENT_WIDTH = 33;
 
   // Phases within the slot. A carrier's slot starts with the read of its
-  // first beat; its branch j meets its weight two cycles later, at phase j+2.
+  // first beat, and its branch j meets its weight two cycles later, so phase
+  // p is cycle p-2 of the specification's loop table, modulo the slot.
   localparam logic [PHASE_BITS-1:0] OPERAND_PHASE = PHASE_BITS'(2);
   localparam logic [PHASE_BITS-1:0] RESOLVE_PHASE = PHASE_BITS'(5);
   localparam logic [PHASE_BITS-1:0] GRADIENT_READ_PHASE = PHASE_BITS'(10);
@@ -163,12 +164,12 @@ module dcmb_lane #(
   end
 
   // weight banks
-  logic [31:0]           weights [2][BRANCHES];
-  logic                  write_valid;
+  logic [31:0]              weights [2][BRANCHES];
+  logic                     write_valid;
   logic [1:0][BRANCHES-1:0] write_select;
-  logic [PHASE_BITS-1:0] write_branch;
-  logic [31:0]           write_value;
-  logic                  write_fire;
+  logic [PHASE_BITS-1:0]    write_branch;
+  logic [31:0]              write_value;
+  logic                     write_fire;
 
   assign write_fire = loop_enable && write_valid;
 
@@ -508,20 +509,20 @@ module dcmb_lane #(
   );
 
   // gradient control, one set per stage
-  logic [PHASE_BITS-1:0] gradient_branch;
-  logic                  gradient_a_valid;
-  logic                  gradient_a_bank;
-  logic                  gradient_a_parity;
-  logic [PHASE_BITS-1:0] gradient_a_branch;
-  logic                  gradient_b_valid;
+  logic [PHASE_BITS-1:0]    gradient_branch;
+  logic                     gradient_a_valid;
+  logic                     gradient_a_bank;
+  logic                     gradient_a_parity;
+  logic [PHASE_BITS-1:0]    gradient_a_branch;
+  logic                     gradient_b_valid;
   logic [1:0][BRANCHES-1:0] gradient_b_select;
-  logic                  gradient_b_parity;
-  logic [PHASE_BITS-1:0] gradient_b_branch;
-  logic                  gradient_c_valid;
+  logic                     gradient_b_parity;
+  logic [PHASE_BITS-1:0]    gradient_b_branch;
+  logic                     gradient_c_valid;
   logic [1:0][BRANCHES-1:0] gradient_c_select;
-  logic                  gradient_c_parity;
-  logic [PHASE_BITS-1:0] gradient_c_branch;
-  logic                  write_parity;
+  logic                     gradient_c_parity;
+  logic [PHASE_BITS-1:0]    gradient_c_branch;
+  logic                     write_parity;
 
   assign gradient_branch = phase - GRADIENT_PHASE;
 

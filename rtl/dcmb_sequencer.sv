@@ -206,8 +206,9 @@ module dcmb_sequencer #(
   assign flight_bank = flight_bank_all[1:0];
 
   // Drained banks. A bank drains once its run can get no more carriers and
-  // none of its carriers is in flight; the store then writes it back, and it
-  // is used again only after the store has dropped and raised its loaded flag.
+  // none of its carriers is in flight. The store then writes it back, and the
+  // bank is used again only after the store has dropped and raised its
+  // loaded flag.
   logic [1:0] bank_in_flight;
   logic [1:0] drain;
 

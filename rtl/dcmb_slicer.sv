@@ -151,8 +151,9 @@ module dcmb_slicer #(
     end
   endfunction
 
-  // Enables of the stages. Within a slot the loop never holds, so the enable
-  // of phase p is registered from phase p-1; only phase 0 can follow a hold.
+  // Enables of the stages. The loop holds only at a slot boundary, so the
+  // enable of phase p can be registered from phase p-1. Phase 0 can follow a
+  // hold and is decoded directly.
   logic        lookup_tags_enable;
   logic [10:1] at_phase;
   logic        at_last_phase;
@@ -441,8 +442,8 @@ module dcmb_slicer #(
   end
 
   // Stage 22: saturate, compare with the thresholds, find the exponent
-  // Threshold compares; the level index is formed in the next stage.
-  // Thresholds 0 of both tables are one compare.
+  // Threshold compares, with the level index formed in the next stage. The
+  // zero threshold of both tables is one compare.
   typedef struct packed {
     logic [6:0] above_64;
     logic       above_16_high;
@@ -530,7 +531,7 @@ module dcmb_slicer #(
     end
   end
 
-  // Stage 23: reference point and error; the carrier goes to the output
+  // Stage 23: reference point and error, and the carrier to the output
   logic [2:0]  index_real;
   logic [2:0]  index_imag;
   logic [15:0] reference_real;
