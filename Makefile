@@ -69,7 +69,8 @@ $(BUILD)/place/dcmb.odb: $(BUILD)/place/inputs.sha
 	  $(LAYOUT) flow/place.tcl > $(@D)/log.txt 2>&1
 	@mkdir -p $(@D)/func
 	IN=$@ SDC=$(FUNC_SDC) REPORTS=$(@D)/func $(LAYOUT) flow/report.tcl > $(@D)/func/log.txt 2>&1
-	@cat $(@D)/func/wns.txt $(@D)/func/tns.txt $(@D)/func/hold.txt
+	@cat $(@D)/func/setup.txt $(@D)/func/tns.txt $(@D)/func/hold.txt $(@D)/func/vt_mix.txt
+	python3 flow/paths.py $(@D)/func/setup_paths.txt 20 > $(@D)/func/setup_summary.txt
 
 place: $(BUILD)/place/dcmb.odb
 
