@@ -42,6 +42,13 @@ sdc = ["constraints/dcmb_func.sdc"]
 name = "shift"
 sdc = ["constraints/dcmb_shift.sdc"]
 
+# IR feed points: the chip grid reaches each M9 strap where it crosses every
+# other M8 strap of its net, about one point per 43 x 86 um. They follow the
+# outline fixed at RTL freeze and move with it.
+[power]
+sources.VDD = [["M9", 14.0, 57.2], ["M9", 57.2, 57.2], ["M9", 100.4, 57.2], ["M9", 143.6, 57.2], ["M9", 186.8, 57.2], ["M9", 230.0, 57.2], ["M9", 273.2, 57.2], ["M9", 316.4, 57.2], ["M9", 14.0, 143.6], ["M9", 57.2, 143.6], ["M9", 100.4, 143.6], ["M9", 143.6, 143.6], ["M9", 186.8, 143.6], ["M9", 230.0, 143.6], ["M9", 273.2, 143.6], ["M9", 316.4, 143.6]]
+sources.VSS = [["M9", 10.8, 54.0], ["M9", 54.0, 54.0], ["M9", 97.2, 54.0], ["M9", 140.4, 54.0], ["M9", 183.6, 54.0], ["M9", 226.8, 54.0], ["M9", 270.0, 54.0], ["M9", 313.2, 54.0], ["M9", 10.8, 140.4], ["M9", 54.0, 140.4], ["M9", 97.2, 140.4], ["M9", 140.4, 140.4], ["M9", 183.6, 140.4], ["M9", 226.8, 140.4], ["M9", 270.0, 140.4], ["M9", 313.2, 140.4]]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
