@@ -46,7 +46,7 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/dcmb.v FORCE
 	$(call hash_inputs,$(BUILD)/synth/dcmb.v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/floorplan/dcmb.odb: $(BUILD)/floorplan/inputs.sha
-	NETLIST=$(BUILD)/synth/dcmb.v SDC=$(FLOW_SDC) OUT=$@ $(LAYOUT) flow/floorplan.tcl > $(@D)/log.txt 2>&1
+	NETLIST=$(BUILD)/synth/dcmb.v SDC=$(FLOW_SDC) OUT=$@ DEF=$(@D)/dcmb.def $(LAYOUT) flow/floorplan.tcl > $(@D)/log.txt 2>&1
 	@grep '^floorplan:' $(@D)/log.txt
 
 floorplan: $(BUILD)/floorplan/dcmb.odb
@@ -89,3 +89,5 @@ picture: $(BUILD)/place/dcmb.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include checks/checks.mk

@@ -119,3 +119,4 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 
 report_design_area
 write_db $::env(OUT)
+write_def $::env(DEF)
