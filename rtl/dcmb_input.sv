@@ -199,8 +199,11 @@ module dcmb_input #(
   // Free slots, the filling one included. At most one commit can be on its
   // way between the ready register and the buffer write, so a free count of
   // two leaves a slot for every beat taken.
+  // The ready register drives the pin alone, and a twin keeps the value for
+  // the stage, because the port leaves the flop only a third of the cycle.
   logic [SLOT_BITS:0] free;
   logic [SLOT_BITS:0] free_next;
+  logic               ready_twin;
 
   assign free_next = free - (SLOT_BITS+1)'(commit) + (SLOT_BITS+1)'(slot_free);
 
@@ -208,11 +211,13 @@ module dcmb_input #(
     if (rst) begin
       free <= (SLOT_BITS+1)'(SLOTS);
       fft_ready <= 1'b0;
+      ready_twin <= 1'b0;
       ready_seen <= 1'b0;
     end else begin
       free <= free_next;
       fft_ready <= free_next >= (SLOT_BITS+1)'(2);
-      ready_seen <= fft_ready;
+      ready_twin <= free_next >= (SLOT_BITS+1)'(2);
+      ready_seen <= ready_twin;
     end
   end
 

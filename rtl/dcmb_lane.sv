@@ -173,13 +173,32 @@ module dcmb_lane #(
 
   assign write_fire = loop_enable && write_valid;
 
+  // Load beats are registered at the lane before they fan out to the bank,
+  // so the last beat lands a cycle after the store reports the bank loaded.
+  // The first read of that bank comes at least three cycles later.
+  logic         load_held;
+  logic         load_bank_held;
+  logic [2:0]   load_index_held;
+  logic [127:0] load_data_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_held <= 1'b0;
+    end else begin
+      load_held <= load_valid;
+    end
+    load_bank_held <= load_bank;
+    load_index_held <= load_index;
+    load_data_held <= load_data;
+  end
+
   // Loads come from the store only into the bank that the loop does not use,
   // so a load and a loop write never meet on one weight.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int branch = 0; branch < BRANCHES; branch++) begin
-        if (load_valid && load_bank == 1'(bank) && load_index == 3'(branch / 4)) begin
-          weights[bank][branch] <= load_data[32*(branch%4) +: 32];
+        if (load_held && load_bank_held == 1'(bank) && load_index_held == 3'(branch / 4)) begin
+          weights[bank][branch] <= load_data_held[32*(branch%4) +: 32];
         end else if (write_fire && write_select[bank][branch]) begin
           weights[bank][branch] <= write_value;
         end

@@ -38,18 +38,22 @@ module dcmb_output (
   } entry_t;
 
   entry_t     entries [8];
+  logic       valid_twin;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
-  logic [3:0] count;
-  logic [3:0] count_kept;
-  logic [3:0] count_popped;
+  logic [2:0] read_next;
+  logic [7:0] filled;
+  logic [7:0] filled_kept;
+  logic [7:0] filled_popped;
   logic       pop;
 
-  // dm_ready arrives late in the cycle, so it only selects between counts
-  // prepared without it.
-  assign pop = count != '0 && (!dm_valid || dm_ready);
-  assign count_kept = count + 4'(push);
-  assign count_popped = count_kept - 4'd1;
+  // dm_ready arrives late in the cycle, so it only selects between states
+  // prepared without it. The fill level is a thermometer for that reason,
+  // and the valid pin has its own register while a twin serves the logic.
+  assign pop = filled[0] && (!valid_twin || dm_ready);
+  assign read_next = read_pointer + 3'd1;
+  assign filled_kept = push ? {filled[6:0], 1'b1} : filled;
+  assign filled_popped = push ? filled : {1'b0, filled[7:1]};
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -68,20 +72,23 @@ module dcmb_output (
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      filled <= '0;
       credit <= 1'b0;
       count_delivered <= 1'b0;
       dm_valid <= 1'b0;
+      valid_twin <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(pop);
-      count <= pop ? count_popped : count_kept;
+      read_pointer <= pop ? read_next : read_pointer;
+      filled <= pop ? filled_popped : filled_kept;
       credit <= pop;
-      count_delivered <= dm_valid && dm_ready;
+      count_delivered <= valid_twin && dm_ready;
       if (pop) begin
         dm_valid <= 1'b1;
+        valid_twin <= 1'b1;
       end else if (dm_ready) begin
         dm_valid <= 1'b0;
+        valid_twin <= 1'b0;
       end
     end
   end
