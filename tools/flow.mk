@@ -4,6 +4,7 @@ SYNTHESIS = gatesyn
 LAYOUT = laypnr -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 SIGNOFF = signoff
+export ROUTABILITY_HOOK = tools/routability.tcl
 
 # synthesis: script, output folder, LANES, threads, SDC, RTL files
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(4)
