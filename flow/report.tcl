@@ -33,6 +33,5 @@ dict for {flavor count} $flavors {
 }
 close $mix
 
-# Congestion
-set routable [check_routability -report_file $reports/congestion.rpt]
-puts "report: routable $routable"
+# Congestion, by the router's own estimate
+source $::env(ROUTABILITY_HOOK)

@@ -3,15 +3,13 @@
 
 The layout scripts were first run on a throwaway top with the real ports,
 the 16 macros behind the project's wrappers, two clock gates per lane and
-about 22,000 cells of filler logic, while the RTL was being written. The
+about 22,000 cells of stand-in logic, while the RTL was being written. The
 top was never committed. Three things were decided on it.
 
-The grid left the rail next to each weight macro without a via up, because
-the macro grid's halo (1.08 um) was as wide as the row keep-out, so the core
-M5 straps stopped short of the first row::
-
-  [WARNING PDN-0257] Rails beside macro u_wstore.g_column\[0\].g_row\[0\].u_weight.u_macro
-  have no via up over two pitches of the straps: VDD (57.4920, 110.4210) - (100.5720, 110.4390) on M2
+The grid left the rail next to each weight macro without a via up over two
+strap pitches, because the macro grid's halo (1.08 um) was as wide as the
+row keep-out, so the core M5 straps stopped short of the first row. The
+grid builder named all six such rails.
 
 The macro grid now stops at 0.54 um, inside the row keep-out, and the
 warning is gone.
@@ -34,7 +32,7 @@ ports their functional budgets in shift.
    * - Item
      - Before
      - After
-   * - PDN-0257 warnings
+   * - Rails beside a macro without a via up
      - 6
      - 0
    * - Worst SE endpoint in the first repair round
