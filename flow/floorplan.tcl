@@ -101,6 +101,27 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $weights weight macros and $buffers buffer macros placed"
 
+# Output formatter
+# Its cells are held to the east end of the band, next to the dm_ pins, so
+# that the long wire from the lanes falls on the FIFO's write side with a
+# whole cycle and not on the port's 402 ps.
+set east_left [snap [expr {$core_right - $output_region_width}] $core_left $site_width]
+set band_low [expr {$core_bottom + $weight_height + $macro_halo}]
+set band_high [expr {$core_top - $weight_height - $macro_halo}]
+set region [odb::dbRegion_create $block output_formatter]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($east_left * $dbu)}] [expr {round($band_low * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($band_high * $dbu)}]
+set group [odb::dbGroup_create $region output_formatter]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match $output_pattern [string map {\\ ""} [$inst getName]]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "floorplan: %d cells of the output formatter held east of x = %.2f" $members $east_left]
+
 # Rows and taps, with a keep-out round every macro
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -109,11 +130,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set west_pins [get_ports {fft_*}]
 set east_pins [get_ports {dm_*}]
 set south_pins [concat [get_ports {s_axi_*}] [get_ports {scan_*}] [get_ports {clk rst_n axi_clk axi_rst_n}]]
-set band_bottom [expr {$core_bottom + $weight_height + $macro_halo}]
-set band_top [expr {$core_top - $weight_height - $macro_halo}]
 set south_end [expr {$row_left - $macro_halo}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:${band_bottom}-${band_top}
+set_io_pin_constraint -pin_names $east_pins -region right:${band_low}-${band_high}
 set_io_pin_constraint -pin_names $south_pins -region bottom:${core_left}-${south_end}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 0.144
 

@@ -42,6 +42,8 @@ set tap_distance 25
 set weight_column_pattern {g_column\[([0-9]+)\]}
 set weight_row_pattern {g_row\[([0-9]+)\]}
 set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(low|high)}
+set output_pattern u_output.*
+set output_region_width 21.6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
