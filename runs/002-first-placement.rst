@@ -49,9 +49,9 @@ counts from the mean arrival.
      - 71,382
      - 11,241
 
-The outline came out at 340.5 x 213.0 um from 11,012 um2 of cells and
-34,640 um2 of macros at 63%, which leaves a band of 45.0 um between the two
-weight rows and 90 um west of them. The store grew past the plan's 12,000
+The outline came out at 341.4 x 213.6 um from 11,241 um2 of cells and
+34,640 um2 of macros at 63%, which leaves a band of 45.6 um between the two
+weight rows and 91 um west of them. The store grew past the plan's 12,000
 cells because its 6,144 word-register bits are a third of all flops.
 
 Placement swapped 20,284 flops to scan flops and stitched 15 chains of
@@ -84,7 +84,7 @@ the north-west and south-west corners of the west part nearly empty.
    * - Figure
      - Value
    * - Core, utilization at floorplan
-     - 72,542 um2, 63%
+     - 72,910 um2, 63%
    * - Utilization after repair
      - 66.5%
    * - Standard cells placed (taps excluded)
