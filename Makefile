@@ -19,7 +19,7 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place check early picture clean FORCE
+.PHONY: all synth floorplan pdn place check early picture ci clean FORCE
 all: place
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
@@ -86,6 +86,14 @@ early: $(BUILD)/place/dcmb.odb
 picture: $(BUILD)/place/dcmb.odb
 	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	pngquant --force --output $(BUILD)/place/placement.png 16 $(BUILD)/place/placement_full.png
+
+# Continuous integration: sign-off's source checks, the flow as far as it
+# goes, the floorplan and scan check, and the early sign-off run
+ci:
+	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench --out build/signoff_ci
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)
