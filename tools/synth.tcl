@@ -43,6 +43,10 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Instantiated clock gates stay as written, also one whose enable could be
+# proved constant, so that every gated branch keeps its test enable.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
