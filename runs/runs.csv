@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 001-flow-bringup,2026-12-21,645ad96,place (throwaway top),,,,,,,
 002-first-placement,2026-12-21,ec67ccb,place,17.0,0.0,,,,48405,80790
 003-output-east,2026-12-21,c4ba63e,place,10.1,0.0,,,,48412,81068
+004-pin-channels,2026-12-21,1efd447,place,22.1,0.0,,,,48521,81177
