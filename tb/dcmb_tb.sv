@@ -837,14 +837,15 @@ module dcmb_tb;
       fail("no register response was checked");
     end
 
-    if (measure_requested) begin
+    if (measure_requested && !failed) begin
       if (measure_count < 2) begin
         fail("the throughput window holds fewer than two outputs");
-      end
-      rate = real'(measure_count - 1) * 1000.0 / (real'(measure_last_cycle - measure_first_cycle) * period_ns);
-      $display("FIGURE carriers_per_us %0.2f", rate);
-      if (rate < MIN_CARRIERS_PER_US) begin
-        fail($sformatf("throughput %0.2f carriers/us is below %0.1f", rate, MIN_CARRIERS_PER_US));
+      end else begin
+        rate = real'(measure_count - 1) * 1000.0 / (real'(measure_last_cycle - measure_first_cycle) * period_ns);
+        $display("FIGURE carriers_per_us %0.2f", rate);
+        if (rate < MIN_CARRIERS_PER_US) begin
+          fail($sformatf("throughput %0.2f carriers/us is below %0.1f", rate, MIN_CARRIERS_PER_US));
+        end
       end
     end
 
