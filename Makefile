@@ -19,8 +19,8 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place check early picture ci clean FORCE
-all: place
+.PHONY: all synth floorplan pdn place cts route finish handoff signoff check early picture ci clean FORCE
+all: finish
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
 # change, so the stage behind it runs again only then.
@@ -74,6 +74,67 @@ $(BUILD)/place/dcmb.odb: $(BUILD)/place/inputs.sha
 
 place: $(BUILD)/place/dcmb.odb
 
+# Clock tree, with setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/dcmb.odb FORCE
+	$(call hash_inputs,$(BUILD)/place/dcmb.odb flow/cts.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/cts/dcmb.odb: $(BUILD)/cts/inputs.sha
+	IN=$(BUILD)/place/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def SDC=$(FLOW_SDC) REPORTS=$(@D)/reports \
+	  $(LAYOUT) flow/cts.tcl > $(@D)/log.txt 2>&1
+
+# The stage's check keeps its own mark, so that a failed check fails again
+# on the next call and stops the stages behind it.
+$(BUILD)/cts/checked: $(BUILD)/cts/dcmb.odb
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt
+	touch $@
+
+cts: $(BUILD)/cts/checked
+
+# Global and detailed routing
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/checked FORCE
+	$(call hash_inputs,$(BUILD)/cts/dcmb.odb flow/route.tcl flow/global_route.tcl flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/route/dcmb.odb: $(BUILD)/route/inputs.sha
+	IN=$(BUILD)/cts/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def SDC=$(FLOW_SDC) REPORTS=$(@D)/reports \
+	  $(LAYOUT) flow/route.tcl > $(@D)/log.txt 2>&1
+
+$(BUILD)/route/checked: $(BUILD)/route/dcmb.odb
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
+	touch $@
+
+route: $(BUILD)/route/checked
+
+# Fill, final database, DEF, netlist, parasitics and GDS
+$(BUILD)/finish/inputs.sha: $(BUILD)/route/checked FORCE
+	$(call hash_inputs,$(BUILD)/route/dcmb.odb flow/finish.tcl flow/gds.py flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/finish/dcmb.odb: $(BUILD)/finish/inputs.sha
+	IN=$(BUILD)/route/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef \
+	  SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/finish.tcl > $(@D)/log.txt 2>&1
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
+	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
+
+$(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
+	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
+	touch $@
+
+finish: $(BUILD)/finish/checked
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/finish/checked
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(FUNC_SDC) | sed 's|constraints/dcmb_ports.sdc|$(HANDOFF)/dcmb_ports.sdc|' > $(HANDOFF)/dcmb_views.sdc
+	grep -v '^set_driving_cell' constraints/dcmb_ports.sdc > $(HANDOFF)/dcmb_ports.sdc
+	for corner in slow fast; do \
+	  IN=$(BUILD)/finish/dcmb.odb SPEF=$(BUILD)/finish/dcmb.spef SDC=$(HANDOFF)/dcmb_views.sdc CORNER=$$corner \
+	    OUT=$(HANDOFF) $(LAYOUT) flow/views.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/finish/dcmb.gds $(BUILD)/finish/dcmb.v $(BUILD)/finish/dcmb.spef $(HANDOFF)/
+	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # Checks of the placed design
 check: $(BUILD)/place/dcmb.odb
 	python3 flow/check_floorplan.py $(BUILD)/place/dcmb.def flow/settings.tcl $(LEFS)
@@ -94,6 +155,18 @@ ci:
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) early
+	$(MAKE) route
+
+# Sign-off: the whole flow from a clean build to GDS, the sign-off command in
+# both modes, and the project's own checks. Every part runs, and the target
+# fails at the end if any part failed.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish
+	status=0; \
+	$(SIGNOFF) run signoff/dcmb.toml -D flow=$(BUILD) --out build/signoff || status=1; \
+	for check in xprop scan utilization vt-mix leakage clock-tree; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -30,7 +30,7 @@ set buffer_master fakeregfile_128x64
 set utilization 0.63
 set aspect_ratio 1.6
 set core_margin 2.16
-set pin_channel 16.2
+set pin_channel 18.0
 # The backs of neighbouring pairs stand twice the halo apart, so no row
 # too short for a tap is left between them.
 set pair_gap 2.16
@@ -75,3 +75,38 @@ set hold_margin 5
 # Scan
 set scan_chains 16
 set reset_ports {rst_n axi_rst_n}
+
+# Clock tree; times in ps
+# Port registers must sit within 30 ps of the mean arrival, so the whole
+# tree is held to 40 ps. The slew aim at the slow corner leaves the kit's
+# 60 ps at typical with room.
+set cts_max_skew 40
+set cts_max_slew 60
+set cts_setup_margin 10
+set cts_hold_margin 0
+# The tree is built of LVT buffers, which cut its insertion delay by a
+# fifth for under 1% of the cells.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set axi_clock_delay_cell BUFx2_ASAP7_75t_L
+set axi_clock_step 20
+set axi_clock_balance_corners fast
+set macro_gate_master ICGx4_ASAP7_75t_L
+
+# Routing; times in ps and s
+set route_layer_adjustment 0.15
+set pin_via_keepout 0.2
+set route_setup_margin 5
+set route_hold_margin 5
+set route_slack_floor -36
+set route_time_limit 3000
+
+# Finish
+# Every Vt flavor brings its own fill, because a gap takes the implant of
+# its neighbours.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}

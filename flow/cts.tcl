@@ -1,0 +1,198 @@
+# Clock tree, then setup repair at the slow corner and hold repair at the fast one
+
+source flow/corners.tcl
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Clock wires are estimated as M5, where the tree is routed, and not with the
+# platform's average of 51 ohm/um, which would double the insertion delay.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+# Nets of a clock network below a net that reach register clock pins,
+# through the repeaters of the tree
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend leaves {*}[leaf_nets $out]
+      }
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Distance from a point to the nearest register clock pin of a net
+proc sink_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Macro clock pins off the tree
+# Built with them, the tree puts the macros on a branch of their own that
+# arrives well before the registers, which costs hundreds of hold buffers on
+# the macro inputs. They are hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set driver [driver_of [$iterm getNet]]
+    lappend macro_clocks [list $iterm [$driver getInst] [[$driver getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Tree
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_clones \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
+set_propagated_clock [all_clocks]
+
+# A gate that clocks one buffer macro alone is left by the tree at a leaf as
+# an ICGx1, which drives the macro's 25 fF about 300 ps late at the slow
+# corner. It is made stronger, set beside the macro's clock pin and fed one
+# level up the tree, which makes up for its own delay.
+proc macro_gate {gate iterm} {
+  global macro_gate_master
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+  set clock_in [$gate findITerm CLK]
+  set leaf_driver [driver_of [$clock_in getNet]]
+  if {$leaf_driver ne "" && [is_repeater [$leaf_driver getInst]]} {
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    $clock_in disconnect
+    $clock_in connect $parent
+  }
+}
+
+# Macro clock pins back on, each on the leaf of its own clock nearest to it.
+# Hung one level higher, the weight macros saved hold buffers on their
+# inputs but needed more on their read data, and a third more in all.
+foreach entry $macro_clocks {
+  lassign $entry iterm gate output
+  set net [[$gate findITerm $output] getNet]
+  set leaves [leaf_nets $net]
+  if {[llength $leaves] == 0} {
+    macro_gate $gate $iterm
+    $iterm connect $net
+    continue
+  }
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set best ""
+  foreach leaf $leaves {
+    set distance [sink_distance $leaf $x $y]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# AXI clock balanced to the core clock
+# axi_clk reaches its 96 registers through two levels, hundreds of ps ahead
+# of clk, and every path between the two domains would pay that gap as
+# setup on one side and hold on the other. A chain of buffers at its root
+# brings its mean arrival up to clk's. The chain scales more from the fast
+# to the slow corner than the tree, whose wires do not scale, so the gap
+# is split between the two corners.
+proc mean_arrival {clock corner} {
+  set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+  set stride [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [lindex $pins $index]}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+proc clock_gap {} {
+  global axi_clock_balance_corners
+  set gap 0.0
+  foreach corner $axi_clock_balance_corners {
+    set gap [expr {$gap + [mean_arrival clk $corner] - [mean_arrival axi_clk $corner]}]
+  }
+  expr {$gap / [llength $axi_clock_balance_corners]}
+}
+
+estimate_parasitics -placement
+set axi_port_net [[$block findBTerm axi_clk] getNet]
+set chain 0
+while {[clock_gap] > $axi_clock_step / 2} {
+  insert_buffer -net [get_nets [$axi_port_net getName]] -buffer_cell $axi_clock_delay_cell \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay
+  estimate_parasitics -placement
+  incr chain
+}
+foreach corner {slow fast} {
+  puts [format "cts: %d buffers ahead of the axi_clk tree, mean arrival %.1f ps against %.1f ps of clk at the %s corner" \
+    $chain [mean_arrival axi_clk $corner] [mean_arrival clk $corner] $corner]
+}
+
+# Constraints again, now that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Repair
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+file mkdir $::env(REPORTS)
+report_checks -path_delay min -slack_max 0 -format end -group_path_count 100000 -endpoint_path_count 1 \
+  -digits 1 > $::env(REPORTS)/hold_before_repair.txt
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+
+source flow/global_connect.tcl
+write_db $::env(OUT)
+write_def $::env(DEF)
+
+estimate_parasitics -placement
+source flow/stage_reports.tcl

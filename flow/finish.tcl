@@ -1,0 +1,39 @@
+# Fill, supplies, final database, DEF, netlist and parasitics
+
+source flow/corners.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Fill
+# Decap cells go into the gaps first, where they fit, and plain fill takes
+# the rest, so that every row is closed.
+filler_placement $fill_cells
+source flow/global_connect.tcl
+check_placement -verbose
+
+write_db $::env(OUT)
+write_def $::env(DEF)
+
+# The router's check of the filled layout, and antennas
+file mkdir $::env(REPORTS)
+detailed_route -check_only -output_drc $::env(REPORTS)/drc.rpt
+check_antennas -report_file $::env(REPORTS)/antenna.rpt
+
+# Netlist without taps, fill and decap
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
+
+# Parasitics, extracted after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+set ::env(ROUTED) 1
+source flow/stage_reports.tcl

@@ -1,0 +1,81 @@
+# Global route, repair on its estimates, antennas, detailed route
+
+source flow/corners.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Cut blockage in front of the buffer macros' pins
+# About 50 pins of each buffer macro lie in line with its M4 supply stripes,
+# 24 nm short of them, and a via dropped onto such a pin from M5 shorts to
+# the stripe. A V4 blockage along the pin edge makes the router enter every
+# pin on M4 from outside the macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+set reach [expr {round($pin_via_keepout * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $buffer_master} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  odb::dbObstruction_create $block $cut_layer [expr {$edge - $reach}] [$box yMin] [expr {$edge + $reach}] [$box yMax]
+}
+
+# Global route
+# A route with overflow ends the stage here, with the congestion report for
+# the judgement, since detailed routing never repairs what global routing
+# could not fit.
+source flow/global_route.tcl
+if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
+  puts "route: global route failed: $message"
+  write_db $::env(OUT).failed
+  exit 1
+}
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/global_route_setup.txt
+report_worst_slack -min -digits 1 > $reports/global_route_hold.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/global_route_paths.txt
+
+# Antennas
+set antennas [check_antennas -report_file $reports/antenna_global_route.rpt]
+if {$antennas > 0} {
+  repair_antennas -ratio_margin 30
+}
+
+# Timing must be nearly met before the long detailed route.
+set setup_slack [lindex [read [open $reports/global_route_setup.txt]] end]
+if {$setup_slack < $route_slack_floor} {
+  puts "route: setup slack $setup_slack ps on the global routes, under $route_slack_floor ps; no detailed route"
+  write_db $::env(OUT).failed
+  exit 1
+}
+
+# Detailed route
+# The time limit stops a route that does not converge, and the check at the
+# end of the stage fails on what is left.
+detailed_route -output_drc $reports/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+source flow/global_connect.tcl
+write_db $::env(OUT)
+write_def $::env(DEF)
+
+# Reports on extracted parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::env(ROUTED) 1
+source flow/stage_reports.tcl
