@@ -8,3 +8,4 @@ export ROUTABILITY_HOOK = tools/routability.tcl
 
 # synthesis: script, output folder, LANES, threads, SDC, RTL files
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(4)
+GDS_MERGE = klayout -zz -r
