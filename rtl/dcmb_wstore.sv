@@ -636,11 +636,18 @@ module dcmb_wstore #(
     capture_sequence[1] <= capture_sequence[0];
   end
 
-  // host word with one weight replaced
+  // Host word with one weight replaced. Each weight is picked with a constant
+  // index, because a variable part-select here reads in Yosys as a shift by a
+  // negative amount, which Verilator evaluates wrongly.
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      modified_word[column] = column_word[column];
-      modified_word[column][32*host_branch_held[2:0] +: 32] = host_wdata_held;
+      for (int weight = 0; weight < 8; weight++) begin
+        if (host_branch_held[2:0] == 3'(weight)) begin
+          modified_word[column][32*weight +: 32] = host_wdata_held;
+        end else begin
+          modified_word[column][32*weight +: 32] = column_word[column][32*weight +: 32];
+        end
+      end
     end
   end
 
