@@ -96,6 +96,42 @@ def beat_words(samples):
     return words
 
 
+# Directed carriers
+
+class Update:
+    """What the first carrier of a run does to its weights, from the model's arithmetic."""
+
+    def __init__(self, weights, samples, carrier, symbol, config):
+        self.output, self.exponent = dm.combine(weights, samples)
+        self.target = None
+        if self.exponent != -128:
+            self.target = dm.reference(carrier, symbol, self.output, config)
+        self.error = None
+        self.delta = None
+        self.gradients = None
+        if self.target is None:
+            return
+        self.shift = config.step + self.exponent
+        self.error = (self.target[0] - self.output[0], self.target[1] - self.output[1])
+        scaled_real = dm.scaled_error(self.error[0], self.shift)
+        scaled_imag = dm.scaled_error(self.error[1], self.shift)
+        self.gradients = [(scaled_real * real + scaled_imag * imag, scaled_imag * real - scaled_real * imag)
+                          for real, imag in samples]
+        self.delta = dm.increments(samples, self.output, self.target, config.step, self.exponent)
+
+
+def even_tie(gradient):
+    """The gradient lies exactly halfway between two increments, and rounding keeps the lower one."""
+    return gradient % (1 << 16) == 1 << 15 and (gradient >> 16) % 2 == 0
+
+
+def first_data_carrier(group, symbol):
+    carrier = dm.CARRIERS_PER_GROUP * group
+    while dm.carrier_class(carrier, symbol) != dm.CLASS_DATA:
+        carrier += 1
+    return carrier
+
+
 # Command list
 
 class Case:
@@ -276,7 +312,9 @@ def backpressure():
         'Interface, demapper port: dm_ready high in 30% of the cycles. FFT port: random',
         'gaps between beats and carriers. Two channel-symbols alternate in bursts, so runs',
         'end mid-group and their group is loaded again after its write-back',
-        '(specification, group switching and the weight store).'])
+        '(specification, group switching and the weight store). Then dm_ready in 4% and',
+        '7% of the cycles, slower than one carrier per slot, so the output FIFO fills and',
+        'the loop holds on it (specification, the loop), checked in full.'])
     case.ready(100)
     case.start_channel(2, 4, 0, seg_a=13, mod_a=1)
     case.start_channel(7, 3, 585, seg_a=0, seg_b=13, mod_b=2)
@@ -293,6 +331,18 @@ def backpressure():
             del carriers[:count]
         turn ^= 1
     case.sync()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+
+    # Slow demapper: the beats wait for the FIFO, so sync returns only once
+    # most of the carriers have left.
+    case.ready(4)
+    case.stream(2, 5, range(234, 351))
+    case.sync()
+    case.ready(7)
+    case.stream(7, 6, range(819, 936))
+    case.sync()
+    case.ready(100)
     case.drain()
     case.read(dm.ADDR_DELIVERED)
     return case
@@ -426,7 +476,8 @@ def host_access():
         'weight read, write and initialization against an enabled channel, a disabled',
         'channel whose run is open and a group above 47 (SLVERR, WDATA unchanged), and',
         'against an idle channel (carried out, the next symbol uses the new weights).',
-        'IDLE at each step. Input rules: DELIVERED, DROPPED and DISCARDED.'])
+        'IDLE at each step. Input rules: DELIVERED, DROPPED and DISCARDED, with 300',
+        'single-beat carriers dropped and 20 carriers of a disabled channel discarded.'])
     case.ready(100)
 
     # Reset values
@@ -535,6 +586,9 @@ def host_access():
     case.carrier(11, 500, 0x0C)
     case.carrier(3, 6000, 0x0C)
     case.carrier(3, 400, 0x0C, antennas=range(0, 3))
+    for index in range(300):
+        case.carrier(3, 1000 + index % 2, 0x0D, antennas=range(index % 8, index % 8 + 1))
+    case.stream(11, 0x0C, range(600, 620))
     case.stream(3, 0x0C, range(401, 468))
     case.carrier(12, 401, 0x0C)
     case.sync()
@@ -591,7 +645,11 @@ def edges():
         'of a disabled channel and an incomplete one inside a run (the run goes on).',
         'Combining and the weight update: an all-zero carrier (exponent -128, weights',
         'unchanged), one LSB in one branch (exponent -30), full-scale carriers',
-        '(exponent 6, saturated output), modulation code 3 in every layer and in one.'])
+        '(exponent 6, saturated output), modulation code 3 in every layer and in one.',
+        'Directed updates read back from the host: gradients exactly halfway between two',
+        'increments in both lanes and parts (rounded to even), weights at both ends of',
+        'Q2.14 pushed further out (saturated), and an unshifted pilot error beyond',
+        'Q1.15 of either sign (clamped).'])
     case.ready(100)
     case.start_channel(15, 2, 5590, seg_a=1, seg_b=12, mod_a=0, mod_b=2)
     case.start_channel(12, 5, 0, seg_a=13, mod_a=1)
@@ -640,16 +698,113 @@ def edges():
     case.sync()
     case.flush()
     case.drain()
+
+    directed_updates(case, 10, 0x10)
     case.read(dm.ADDR_DELIVERED)
     case.read(dm.ADDR_DISCARDED)
     return case
+
+
+def directed_updates(case, channel, symbol):
+    """Three short runs that reach the corners of the weight update.
+
+    Every carrier here is the first or second of its run, so it is combined
+    with the weights as the host set them. They are read back once the
+    channel is idle again.
+    """
+    word = channel_word(1, 2, seg_a=13, mod_a=0)
+    config = dm.ChannelConfig(word)
+    start = (2796, 0)
+
+    # Power-of-two samples make the gradients exact multiples of a power of
+    # two, so some fall exactly halfway between two increments.
+    tie_group = 30
+    tie_carrier = first_data_carrier(tie_group, symbol)
+    weights = [start] * dm.BRANCHES
+    for _ in range(10000):
+        tie_samples = []
+        for _ in range(dm.BRANCHES):
+            magnitude = 1 << int(case.rng.integers(9, 16))
+            value = -magnitude if magnitude == 1 << 15 or case.rng.random() < 0.5 else magnitude
+            tie_samples.append((value, 0) if case.rng.random() < 0.5 else (0, value))
+        update = Update(weights, tie_samples, tie_carrier, symbol, config)
+        if update.gradients is None:
+            continue
+        picks = [next((branch for branch in range(16 * lane, 16 * lane + 16)
+                       if even_tie(update.gradients[branch][part])), None)
+                 for lane in range(2) for part in range(2)]
+        if None not in picks:
+            break
+    else:
+        raise dm.ModelError('no carrier with even ties in both lanes and both parts')
+    tie_branches = sorted(set(picks))
+
+    # Weights at the ends of Q2.14, pushed further out by their increments
+    saturation_group = 31
+    saturation_carrier = first_data_carrier(saturation_group, symbol)
+    corners = {2: (32767, 32767), 5: (-32768, -32768), 18: (32767, -32768), 21: (-32768, 32767)}
+    weights = [corners.get(branch, start) for branch in range(dm.BRANCHES)]
+    for _ in range(10000):
+        saturation_samples = quantize(case.rng.normal(0.0, 0.06, dm.BRANCHES)
+                                      + 1j * case.rng.normal(0.0, 0.06, dm.BRANCHES))
+        update = Update(weights, saturation_samples, saturation_carrier, symbol, config)
+        if update.delta is not None and all(
+                dm.saturate(weight + step) != weight + step
+                for branch in corners
+                for weight, step in zip(weights[branch], update.delta[branch])):
+            break
+    else:
+        raise dm.ModelError('no carrier saturates every corner weight')
+
+    # Two pilots of opposite sign with the output near the other pilot level.
+    # Samples of 3,000 give the exponent -2, so with STEP 2 the error is not
+    # shifted, and at 38,228 it must be clamped to Q1.15.
+    clamp_group = 32
+    pilots = [carrier for carrier in range(dm.CARRIERS_PER_GROUP * clamp_group,
+                                           dm.CARRIERS_PER_GROUP * (clamp_group + 1))
+              if dm.carrier_class(carrier, symbol) == dm.CLASS_PILOT]
+    clamp_carriers = sorted((next(carrier for carrier in pilots if dm.pilot_value(carrier) > 0),
+                             next(carrier for carrier in pilots if dm.pilot_value(carrier) < 0)))
+    clamp_samples = []
+    for carrier in clamp_carriers:
+        level = 3000 if dm.pilot_value(carrier) < 0 else -3000
+        samples = [(level, 0)] * dm.BRANCHES
+        update = Update([start] * dm.BRANCHES, samples, carrier, symbol, config)
+        if update.shift != 0 or abs(update.error[0]) <= 32768:
+            raise dm.ModelError('pilot %d does not overflow the unshifted error' % carrier)
+        clamp_samples.append(samples)
+
+    case.initialize(channel, dm.pack(*start))
+    for branch, value in corners.items():
+        case.write(dm.ADDR_WADDR, weight_address(channel, saturation_group, branch))
+        case.write(dm.ADDR_WDATA, dm.pack(*value))
+        case.write(dm.ADDR_WCMD, 2)
+    case.write(dm.ADDR_CHAN_CFG + 4 * channel, word)
+    case.beats(channel, tie_carrier, symbol, tie_samples)
+    case.beats(channel, saturation_carrier, symbol, saturation_samples)
+    for carrier, samples in zip(clamp_carriers, clamp_samples):
+        case.beats(channel, carrier, symbol, samples)
+    case.sync()
+    case.flush()
+    case.drain()
+
+    case.set_enable(channel, 0)
+    for group, branches in ((tie_group, tie_branches), (saturation_group, sorted(corners)),
+                            (clamp_group, (0, 16))):
+        for branch in branches:
+            case.write(dm.ADDR_WADDR, weight_address(channel, group, branch))
+            case.write(dm.ADDR_WCMD, 1)
+            case.read(dm.ADDR_WDATA)
 
 
 def interleaved():
     case = Case('interleaved', 8, [
         'Interface, FFT port: carrier-interleaved order of four channels, so every',
         'carrier is a run of one and sees every earlier update of its group',
-        '(specification, update order). Correctness at the lower rate.'])
+        '(specification, update order). Correctness at the lower rate. Then sixteen',
+        'rounds of 32 runs of one carrier over all sixteen channels, so that every entry',
+        'of the weight store\'s run queue has held every channel, with IDLE read after',
+        'each round once every channel is disabled and drained.'])
     case.ready(100)
     case.start_channel(0, 3, 200, seg_a=13, mod_a=0)
     case.start_channel(1, 4, 200, seg_a=13, mod_a=1)
@@ -661,6 +816,24 @@ def interleaved():
     case.sync()
     case.flush()
     case.drain()
+    case.read(dm.ADDR_DELIVERED)
+
+    # Run queue wrap. Each round pushes exactly 32 runs, so entry e of the
+    # queue gets channel (e + round) mod 16, offset by where the pointer stood.
+    for channel in range(4, dm.CHANNELS):
+        case.initialize(channel, to_q14(case.scene(channel).common_weight(300)))
+        case.write(dm.ADDR_CHAN_CFG + 4 * channel, channel_word(0, 2 + channel % 8, seg_a=13, mod_a=channel % 3))
+    for round_number in range(16):
+        for channel in range(dm.CHANNELS):
+            case.set_enable(channel, 1)
+        for index in range(32):
+            case.carrier((round_number + index) % 16, 300 + index // 16, 8 + round_number)
+        case.sync()
+        case.flush()
+        case.drain()
+        for channel in range(dm.CHANNELS):
+            case.set_enable(channel, 0)
+        case.read(dm.ADDR_IDLE)
     case.read(dm.ADDR_DELIVERED)
     return case
 
