@@ -151,11 +151,12 @@ picture: $(BUILD)/place/dcmb.odb
 # Continuous integration: sign-off's source checks, the flow as far as it
 # goes, the floorplan and scan check, and the early sign-off run
 ci:
-	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench --out build/signoff_ci
+	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) early
 	$(MAKE) route
+	$(MAKE) eqcheck
 
 # Sign-off: the whole flow from a clean build to GDS, the sign-off command in
 # both modes, and the project's own checks. Every part runs, and the target
@@ -172,3 +173,4 @@ clean:
 	rm -rf $(BUILD)
 
 include checks/checks.mk
+include tools/eqcheck.mk
