@@ -19,7 +19,7 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place cts route finish handoff signoff check early picture ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff signoff check early picture layout-picture ci clean FORCE
 all: finish
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
@@ -111,8 +111,6 @@ $(BUILD)/finish/inputs.sha: $(BUILD)/route/checked FORCE
 $(BUILD)/finish/dcmb.odb: $(BUILD)/finish/inputs.sha
 	IN=$(BUILD)/route/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef \
 	  SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/finish.tcl > $(@D)/log.txt 2>&1
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
-	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 
 $(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
@@ -148,6 +146,11 @@ picture: $(BUILD)/place/dcmb.odb
 	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	pngquant --force --output $(BUILD)/place/placement.png 16 $(BUILD)/place/placement_full.png
 
+# The routed layout for the README, in the same way
+layout-picture: $(BUILD)/finish/checked
+	DEF=$(BUILD)/finish/dcmb.def PNG=$(BUILD)/finish/layout_full.png $(VIEWER) flow/route_picture.tcl > $(BUILD)/finish/picture.log 2>&1
+	pngquant --force --output $(BUILD)/finish/layout.png 16 $(BUILD)/finish/layout_full.png
+
 # Continuous integration: sign-off's source checks, the flow as far as it
 # goes, the floorplan and scan check, and the early sign-off run
 ci:
@@ -165,7 +168,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
 	status=0; \
-	$(SIGNOFF) run signoff/dcmb.toml -D flow=$(BUILD) --out build/signoff || status=1; \
+	$(SIGNOFF) run signoff/dcmb.toml -j $(THREADS) -D flow=$(BUILD) --out build/signoff || status=1; \
 	for check in xprop scan utilization vt-mix leakage clock-tree; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -100,6 +100,17 @@ def main():
             else:
                 faults.append(line)
 
+    # Overflow of the last global route, a track for each unit of congestion
+    congestion = args.reports / "congestion.rpt"
+    if args.routed and congestion.exists():
+        overflow = sum(int(value) for value in re.findall(r"congestion:(\d+)", congestion.read_text()))
+        if overflow:
+            line = f"global route: {overflow} tracks of overflow"
+            if "global-route-overflow" in keys:
+                print(f"check_stage: pending, {line}")
+            else:
+                faults.append(line)
+
     # Router markers
     if args.routed:
         drc = need("drc.rpt").read_text()

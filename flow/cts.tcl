@@ -63,6 +63,40 @@ proc sink_distance {net x y} {
   return $best
 }
 
+# Port buffers
+# Every port that switches must meet a buffer or a register first, and
+# synthesis wired some inputs, the AXI inputs and the resets among them,
+# straight to logic. Ports on a supply or a tie cell do not switch.
+proc buffer_or_register {inst} {
+  regexp {^(BUF|SDF|DFF)} [[$inst getMaster] getName]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in {clk axi_clk}} continue
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![buffer_or_register [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+  } elseif {$driver ne "" && ![buffer_or_register [$driver getInst]]} {
+    set bare 1
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+detailed_placement
+puts "cts: $port_buffers ports buffered"
+
 # Macro clock pins off the tree
 # Built with them, the tree puts the macros on a branch of their own that
 # arrives well before the registers, which costs hundreds of hold buffers on

@@ -28,15 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # Global route
-# A route with overflow ends the stage here, with the congestion report for
-# the judgement, since detailed routing never repairs what global routing
-# could not fit.
 source flow/global_route.tcl
-if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbose} message]} {
-  puts "route: global route failed: $message"
-  write_db $::env(OUT).failed
-  exit 1
-}
+global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
@@ -57,10 +50,30 @@ if {$antennas > 0} {
   repair_antennas -ratio_margin 30
 }
 
-# Timing must be nearly met before the long detailed route.
-set setup_slack [lindex [read [open $reports/global_route_setup.txt]] end]
-if {$setup_slack < $route_slack_floor} {
-  puts "route: setup slack $setup_slack ps on the global routes, under $route_slack_floor ps; no detailed route"
+# Detailed routing starts only from global routes without overflow, and
+# with timing nearly met. The congestion report of the last global route
+# gives the overflow, one entry for each gcell edge over its capacity. An
+# overflow that signoff/pending lists with its figure does not stop it.
+set overflow 0
+set congestion [open $reports/congestion.rpt]
+foreach line [split [read $congestion] \n] {
+  if {[regexp {congestion:([0-9]+)} $line -> excess]} {
+    incr overflow $excess
+  }
+}
+close $congestion
+set overflow_listed 0
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  set overflow_listed [regexp -line {^global-route-overflow\s} [read $pending]]
+  close $pending
+}
+set report [open $reports/global_route_setup.txt]
+set setup_slack [lindex [read $report] end]
+close $report
+puts "route: global route overflow $overflow tracks, setup slack $setup_slack ps"
+if {($overflow > 0 && !$overflow_listed) || $setup_slack < $route_slack_floor} {
+  puts "route: no detailed route"
   write_db $::env(OUT).failed
   exit 1
 }

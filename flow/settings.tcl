@@ -78,10 +78,11 @@ set reset_ports {rst_n axi_rst_n}
 
 # Clock tree; times in ps
 # Port registers must sit within 30 ps of the mean arrival, so the whole
-# tree is held to 40 ps. The slew aim at the slow corner leaves the kit's
-# 60 ps at typical with room.
+# tree is held to 40 ps. The slew aim is well under the kit's 60 ps at
+# typical, because leaves in the crowded pin channels came out of routing
+# at 62 ps from an aim of 60.
 set cts_max_skew 40
-set cts_max_slew 60
+set cts_max_slew 45
 set cts_setup_margin 10
 set cts_hold_margin 0
 # The tree is built of LVT buffers, which cut its insertion delay by a
@@ -92,12 +93,16 @@ set axi_clock_delay_cell BUFx2_ASAP7_75t_L
 set axi_clock_step 20
 set axi_clock_balance_corners fast
 set macro_gate_master ICGx4_ASAP7_75t_L
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Routing; times in ps and s
-set route_layer_adjustment 0.15
+set route_pin_layer_adjustment 0.15
+set route_upper_layer_adjustment 0.05
 set pin_via_keepout 0.2
 set route_setup_margin 5
-set route_hold_margin 5
+# Sign-off's extraction read hold 7 ps worse than the flow's at the fast
+# corner.
+set route_hold_margin 10
 set route_slack_floor -36
 set route_time_limit 3000
 
