@@ -4,10 +4,14 @@ design = "design.json"
 # axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow's build folder; another build is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/dcmb.v"
-def = "build/flow/finish/dcmb.def"
-gds = "build/flow/finish/dcmb.gds"
+synth = "$flow/synth/dcmb.v"
+def = "$flow/finish/dcmb.def"
+gds = "$flow/finish/dcmb.gds"
 
 # Scan chain ends in both modes, half a core cycle as the SDC derives
 [[timing.port]]
