@@ -1,4 +1,4 @@
-# Clock tree, then setup repair at the slow corner and hold repair at the fast one
+# Clock tree, then setup and hold repair with both corners loaded
 
 source flow/corners.tcl
 read_db $::env(IN)
@@ -98,9 +98,9 @@ detailed_placement
 puts "cts: $port_buffers ports buffered"
 
 # Macro clock pins off the tree
-# Built with them, the tree puts the macros on a branch of their own that
-# arrives well before the registers, which costs hundreds of hold buffers on
-# the macro inputs. They are hung on the register tree afterwards.
+# Built with them, the tree would give the macros a branch of their own,
+# clocked well before the registers that feed them. They are hung on the
+# register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -167,8 +167,8 @@ foreach entry $macro_clocks {
 # of clk, and every path between the two domains would pay that gap as
 # setup on one side and hold on the other. A chain of buffers at its root
 # brings its mean arrival up to clk's. The chain scales more from the fast
-# to the slow corner than the tree, whose wires do not scale, so the gap
-# is split between the two corners.
+# to the slow corner than the tree, whose wires do not scale, so it is
+# balanced at the fast corner, where hold is decided.
 proc mean_arrival {clock corner} {
   set pins [all_registers -clock_pins -clock [get_clocks $clock]]
   set stride [expr {max(1, [llength $pins] / 200)}]

@@ -99,7 +99,9 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set route_pin_layer_adjustment 0.15
 set route_upper_layer_adjustment 0.05
 set pin_via_keepout 0.2
-set route_setup_margin 5
+# Setup on the paths between the clocks read 4 ps worse after detailed
+# routing than on the global routes.
+set route_setup_margin 10
 # Sign-off's extraction read hold 7 ps worse than the flow's at the fast
 # corner.
 set route_hold_margin 10
