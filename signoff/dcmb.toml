@@ -67,14 +67,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains after placement; the RTL ties scan_out low"
 
-# In shift the scan mux of every synchronizer flop selects SI, so the reset
-# pins reach no register there.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_en selects SI at each synchronizer flop in shift, so neither reset pin reaches a register; the tester holds both steady while it shifts"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
@@ -86,3 +78,9 @@ scheme = "synchroniser"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "AXI reset pin, asynchronous at the block edge, taken by the two-flop synchronizer of dcmb_reset_sync on axi_clk"
+
+# The register port takes AXI4-Lite's PROT bits and ignores them.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot"]
+reason = "AXI4-Lite PROT inputs are ignored, as the interface specification states"
