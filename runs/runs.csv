@@ -5,3 +5,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004-pin-channels,2026-12-21,1efd447,place,22.1,0.0,,,,48521,81177
 005-first-route,2026-12-21,63616be,route (211 router violations),-2.3,-2.3,0.6,1276,211,49825,94441
 006-wider-channels,2026-12-21,63616be,route,16.5,0.0,1.7,434,0,49674,92779
+007-signoff-timing,2026-12-21,a7ad9bb,finish,1.9,0.0,3.1,39,0,49617,91907
