@@ -163,12 +163,14 @@ ci:
 
 # Sign-off: the whole flow from a clean build to GDS, the sign-off command in
 # both modes, and the project's own checks. Every part runs, and the target
-# fails at the end if any part failed.
+# fails at the end if any part failed. The sign-off command runs on four
+# cores, since a run on eight ran out of memory beside other jobs.
+SIGNOFF_CORES ?= 4
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
 	status=0; \
-	$(SIGNOFF) run signoff/dcmb.toml -j $(THREADS) -D flow=$(BUILD) --out build/signoff || status=1; \
+	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) --out build/signoff || status=1; \
 	for check in xprop scan utilization vt-mix leakage clock-tree; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
