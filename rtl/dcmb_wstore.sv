@@ -1,10 +1,10 @@
-// Weight store: the weights of every channel and group in the single-port
-// macros, with the bank loads and write-backs that feed the lanes.
-// Runs are queued in commit order and loaded alternately into bank 0 and bank
-// 1 of every lane. A drained bank is read back over the link and written to
-// the macros before its next load. Host reads, writes and channel
-// initialization share the same one-job-at-a-time sequencer, so a host
-// read-modify-write is never split by a load or a write-back.
+// The weight store keeps the weights of every channel and group in the
+// single-port macros and moves them to and from the lane banks. Runs are
+// queued in commit order and loaded alternately into bank 0 and bank 1, and a
+// drained bank is read back over the link and written to the macros before
+// its next load. Host reads, writes and channel initialization go through the
+// same sequencer, which runs one macro job at a time, so nothing can fall
+// between the read and the write of a host read-modify-write.
 module dcmb_wstore #(
   parameter int LANES = 2
 ) (
@@ -100,13 +100,8 @@ module dcmb_wstore #(
   logic gated_clk;
   logic gate_enable;
 
-  // ---------------------------------------------------------------
-  // Free-running clock: run queue, host request, bank states, outputs
-  // ---------------------------------------------------------------
-
   logic                   push_valid;
   logic [3:0]             push_chan;
-  logic [5:0]             push_group;
   logic [LINEAR_BITS-1:0] push_base;
 
   logic [3:0]             queue_chan [QUEUE_DEPTH];
@@ -175,13 +170,11 @@ module dcmb_wstore #(
 
   always_ff @(posedge clk) begin
     push_chan <= run_chan;
-    push_group <= run_group;
+    push_base <= group_base(run_chan, run_group);
   end
 
-  assign push_base = group_base(push_chan, push_group);
-
   // run queue
-  assign head_take = queue_valid[queue_read_pointer] && (!head_valid || start_load);
+  assign head_take = queue_valid[queue_read_pointer] && !head_valid;
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
@@ -450,10 +443,7 @@ module dcmb_wstore #(
     end
   end
 
-  // ---------------------------------------------------------------
-  // Gated clock: job sequencer, word registers and macros
-  // ---------------------------------------------------------------
-
+  // job sequencer on the gated clock
   logic [LINEAR_BITS-1:0] job_linear;
   logic [ROWS-1:0]        job_row;
   logic                   issue_valid;
@@ -468,6 +458,7 @@ module dcmb_wstore #(
   logic [255:0]           modified_word [COLUMNS];
   logic [LANES*128-1:0]   lane_beat;
   logic [LANES*128-1:0]   load_data_held;
+  logic [31:0]            host_weight;
   logic                   modify_now;
   logic                   fill_now;
 
@@ -604,7 +595,12 @@ module dcmb_wstore #(
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_beat[128*lane +: 128] = column_word[2*lane + int'(beat_sequence[1])][128*beat_sequence[0] +: 128];
+      case (beat_sequence[1:0])
+        2'd0: lane_beat[128*lane +: 128] = column_word[2*lane][127:0];
+        2'd1: lane_beat[128*lane +: 128] = column_word[2*lane][255:128];
+        2'd2: lane_beat[128*lane +: 128] = column_word[2*lane + 1][127:0];
+        default: lane_beat[128*lane +: 128] = column_word[2*lane + 1][255:128];
+      endcase
     end
   end
 
@@ -614,9 +610,20 @@ module dcmb_wstore #(
 
   assign load_data = load_data_held;
 
+  always_comb begin
+    host_weight = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int weight = 0; weight < 4; weight++) begin
+        if (host_lane == 1'(lane) && host_branch_held[1:0] == 2'(weight)) begin
+          host_weight = load_data_held[128*lane + 32*weight +: 32];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (job_kind == JOB_READ && job_end) begin
-      host_rdata <= load_data_held[128*host_lane + 32*host_branch_held[1:0] +: 32];
+      host_rdata <= host_weight;
     end
   end
 
@@ -669,10 +676,7 @@ module dcmb_wstore #(
     end
   end
 
-  // ---------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------
-
+  // queue, host and bank checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push_valid && queue_valid[queue_write_pointer]))
