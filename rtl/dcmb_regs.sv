@@ -118,6 +118,9 @@ module dcmb_regs (
   logic [15:0] dropped_count;
   logic [15:0] discarded_count;
   logic [31:0] delivered_count;
+  logic [1:0]  dropped_full;
+  logic [1:0]  discarded_full;
+  logic [3:0]  delivered_full;
   logic [31:0] init_weight_value;
   logic [15:0] waddr_value;
   logic [31:0] wdata_value;
@@ -261,21 +264,56 @@ module dcmb_regs (
     end
   end
 
-  // status counters
+  // Status counters, kept as bytes. A byte steps when every byte below it
+  // is at all ones, which a registered flag per byte tells, so no carry runs
+  // through a whole counter in one cycle.
   always_ff @(posedge clk) begin
+    logic carry;
     if (rst) begin
       dropped_count <= '0;
-      discarded_count <= '0;
-      delivered_count <= '0;
+      dropped_full <= '0;
     end else begin
-      if (count_dropped && dropped_count != 16'hFFFF) begin
-        dropped_count <= dropped_count + 16'd1;
+      carry = count_dropped && !(&dropped_full);
+      for (int index = 0; index < 2; index++) begin
+        if (carry) begin
+          dropped_count[8*index +: 8] <= dropped_count[8*index +: 8] + 8'd1;
+          dropped_full[index] <= dropped_count[8*index +: 8] == 8'hFE;
+        end
+        carry = carry && dropped_full[index];
       end
-      if (count_discarded && discarded_count != 16'hFFFF) begin
-        discarded_count <= discarded_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic carry;
+    if (rst) begin
+      discarded_count <= '0;
+      discarded_full <= '0;
+    end else begin
+      carry = count_discarded && !(&discarded_full);
+      for (int index = 0; index < 2; index++) begin
+        if (carry) begin
+          discarded_count[8*index +: 8] <= discarded_count[8*index +: 8] + 8'd1;
+          discarded_full[index] <= discarded_count[8*index +: 8] == 8'hFE;
+        end
+        carry = carry && discarded_full[index];
       end
-      if (count_delivered) begin
-        delivered_count <= delivered_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic carry;
+    if (rst) begin
+      delivered_count <= '0;
+      delivered_full <= '0;
+    end else begin
+      carry = count_delivered;
+      for (int index = 0; index < 4; index++) begin
+        if (carry) begin
+          delivered_count[8*index +: 8] <= delivered_count[8*index +: 8] + 8'd1;
+          delivered_full[index] <= delivered_count[8*index +: 8] == 8'hFE;
+        end
+        carry = carry && delivered_full[index];
       end
     end
   end

@@ -56,8 +56,13 @@ module dcmb_wstore #(
   localparam logic [6:0] LOAD_LAST = 7'(BEATS + 3);
   localparam logic [6:0] WRITEBACK_LAST = 7'(BEATS + 4);
   localparam logic [6:0] READ_LAST = 7'd4;
-  localparam logic [6:0] WRITE_LAST = 7'd5;
+  localparam logic [6:0] WRITE_LAST = 7'd6;
   localparam logic [6:0] INIT_LAST = 7'(GROUPS * PARTS + 1);
+
+  localparam logic [1:0] SOURCE_BEAT = 2'd0;
+  localparam logic [1:0] SOURCE_WORD = 2'd1;
+  localparam logic [1:0] SOURCE_HOST = 2'd2;
+  localparam logic [1:0] SOURCE_FILL = 2'd3;
 
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
@@ -110,6 +115,9 @@ module dcmb_wstore #(
   logic [4:0]             queue_write_pointer;
   logic [4:0]             queue_read_pointer;
   logic                   head_take;
+  logic [5:0]             queue_count;
+  logic [5:0]             queue_count_next;
+  logic                   queue_filled;
   logic                   head_valid;
   logic [3:0]             head_chan;
   logic [LINEAR_BITS-1:0] head_base;
@@ -138,16 +146,16 @@ module dcmb_wstore #(
   logic                   job_idle;
   logic                   start_writeback;
   logic                   start_load;
-  logic                   start_host;
   logic                   job_start;
-  job_kind_t              start_kind;
-  logic [6:0]             start_last;
-  logic                   start_bank;
-  logic [LINEAR_BITS-1:0] start_linear;
+  logic                   chosen_valid;
+  job_kind_t              chosen_kind;
+  logic [6:0]             chosen_last;
+  logic                   chosen_bank;
+  logic [LINEAR_BITS-1:0] chosen_linear;
   logic                   bank_busy;
 
   logic [2:0]             writeback_sequence;
-  logic [2:0]             writeback_sent;
+  logic [1:0]             writeback_sent;
   logic [CHANNELS-1:0]    busy_next;
 
   // state of the gated sequencer, read here
@@ -156,6 +164,8 @@ module dcmb_wstore #(
   logic [6:0]             job_last;
   logic                   job_bank;
   logic                   job_end;
+  logic                   job_busy;
+  logic                   job_final;
   logic                   beat_valid;
   logic [2:0]             beat_sequence;
 
@@ -174,7 +184,8 @@ module dcmb_wstore #(
   end
 
   // run queue
-  assign head_take = queue_valid[queue_read_pointer] && !head_valid;
+  assign head_take = queue_filled && !head_valid;
+  assign queue_count_next = queue_count + 6'(push_valid) - 6'(head_take);
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
@@ -188,8 +199,12 @@ module dcmb_wstore #(
       queue_valid <= '0;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
+      queue_count <= '0;
+      queue_filled <= 1'b0;
       head_valid <= 1'b0;
     end else begin
+      queue_count <= queue_count_next;
+      queue_filled <= queue_count_next != 6'd0;
       if (push_valid) begin
         queue_valid[queue_write_pointer] <= 1'b1;
         queue_write_pointer <= queue_write_pointer + 5'd1;
@@ -268,42 +283,56 @@ module dcmb_wstore #(
   end
 
   assign load_conflict = bank_state[!next_bank] != BANK_FREE && bank_base[!next_bank] == head_base;
-  assign load_wanted = head_valid && bank_state[next_bank] == BANK_FREE && !load_conflict;
-  assign job_idle = job_kind == JOB_IDLE;
-  assign start_writeback = job_idle && |writeback_wanted;
-  assign start_load = job_idle && !start_writeback && load_wanted;
-  assign start_host = job_idle && !start_writeback && !load_wanted && host_pending;
-  assign job_start = start_writeback || start_load || start_host;
 
-  always_comb begin
-    start_kind = JOB_IDLE;
-    start_last = 7'd0;
-    start_bank = 1'b0;
-    start_linear = host_linear;
-    if (start_writeback) begin
-      start_kind = JOB_WRITEBACK;
-      start_last = WRITEBACK_LAST;
-      start_bank = !writeback_wanted[0];
-      start_linear = bank_base[!writeback_wanted[0]];
-    end else if (start_load) begin
-      start_kind = JOB_LOAD;
-      start_last = LOAD_LAST;
-      start_bank = next_bank;
-      start_linear = head_base;
-    end else if (start_host) begin
-      if (host_refuse) begin
-        start_kind = JOB_REFUSE;
-        start_last = 7'd0;
-      end else if (host_op_held == OP_READ) begin
-        start_kind = JOB_READ;
-        start_last = READ_LAST;
-      end else if (host_op_held == OP_WRITE) begin
-        start_kind = JOB_WRITE;
-        start_last = WRITE_LAST;
-      end else begin
-        start_kind = JOB_INIT;
-        start_last = INIT_LAST;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_wanted <= 1'b0;
+    end else begin
+      load_wanted <= head_valid && bank_state[next_bank] == BANK_FREE && !load_conflict;
+    end
+  end
+
+  // The next job is chosen into registers in an idle cycle and starts in the
+  // cycle after, so the start itself is a plain register load. Nothing but a
+  // job start can make the choice wrong, and no choice is made in that cycle.
+  assign job_idle = !job_busy;
+  assign job_start = job_idle && chosen_valid;
+  assign start_writeback = job_start && chosen_kind == JOB_WRITEBACK;
+  assign start_load = job_start && chosen_kind == JOB_LOAD;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= job_idle && !job_start && (|writeback_wanted || load_wanted || host_pending);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen_linear <= host_linear;
+    chosen_bank <= 1'b0;
+    if (|writeback_wanted) begin
+      chosen_kind <= JOB_WRITEBACK;
+      chosen_last <= WRITEBACK_LAST;
+      chosen_bank <= !writeback_wanted[0];
+      chosen_linear <= bank_base[!writeback_wanted[0]];
+    end else if (load_wanted) begin
+      chosen_kind <= JOB_LOAD;
+      chosen_last <= LOAD_LAST;
+      chosen_bank <= next_bank;
+      chosen_linear <= head_base;
+    end else if (host_refuse) begin
+      chosen_kind <= JOB_REFUSE;
+      chosen_last <= 7'd0;
+    end else if (host_op_held == OP_READ) begin
+      chosen_kind <= JOB_READ;
+      chosen_last <= READ_LAST;
+    end else if (host_op_held == OP_WRITE) begin
+      chosen_kind <= JOB_WRITE;
+      chosen_last <= WRITE_LAST;
+    end else begin
+      chosen_kind <= JOB_INIT;
+      chosen_last <= INIT_LAST;
     end
   end
 
@@ -336,7 +365,7 @@ module dcmb_wstore #(
             end
           end
           BANK_DRAINED: begin
-            if (start_writeback && start_bank == 1'(bank)) begin
+            if (start_writeback && chosen_bank == 1'(bank)) begin
               bank_state[bank] <= BANK_WRITING;
             end
           end
@@ -415,7 +444,7 @@ module dcmb_wstore #(
       wb_req <= job_kind == JOB_WRITEBACK && job_step < 7'(BEATS);
       wb_bank <= job_bank;
       wb_index <= beat_index(writeback_sequence);
-      writeback_sent <= writeback_sequence;
+      writeback_sent <= writeback_sequence[1:0];
       host_done <= job_end && job_kind inside {JOB_READ, JOB_WRITE, JOB_INIT, JOB_REFUSE};
       host_error <= job_kind == JOB_REFUSE;
     end
@@ -445,31 +474,50 @@ module dcmb_wstore #(
 
   // job sequencer on the gated clock
   logic [LINEAR_BITS-1:0] job_linear;
-  logic [ROWS-1:0]        job_row;
+  logic [ROWS-1:0]        column_row [COLUMNS];
+  logic                   plan_valid;
+  logic                   plan_write;
+  logic                   plan_advance;
+  logic [COLUMNS-1:0]     plan_columns;
   logic                   issue_valid;
   logic                   issue_write;
   logic                   issue_advance;
   logic [COLUMNS-1:0]     issue_columns;
-  logic                   capture_valid [2];
-  logic [2:0]             capture_sequence [2];
+  logic                   answer_due;
+  logic [1:0]             answer_sequence;
   logic [255:0]           assembly [COLUMNS];
   logic [255:0]           macro_word [ROWS][COLUMNS];
   logic [255:0]           column_word [COLUMNS];
-  logic [255:0]           modified_word [COLUMNS];
   logic [LANES*128-1:0]   lane_beat;
   logic [LANES*128-1:0]   load_data_held;
   logic [31:0]            host_weight;
-  logic                   modify_now;
-  logic                   fill_now;
+  logic [7:0]             assembly_load [COLUMNS];
+  logic [1:0]             assembly_source [COLUMNS][8];
 
-  assign job_end = job_kind != JOB_IDLE && job_step == job_last;
+  // job_final marks the last step of a job, computed a cycle ahead
+  assign job_end = job_final;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      job_busy <= 1'b0;
+      job_final <= 1'b0;
+    end else if (job_start) begin
+      job_busy <= 1'b1;
+      job_final <= chosen_last == 7'd0;
+    end else if (job_final) begin
+      job_busy <= 1'b0;
+      job_final <= 1'b0;
+    end else if (job_busy) begin
+      job_final <= job_step + 7'd1 == job_last;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       job_kind <= JOB_IDLE;
       job_step <= '0;
     end else if (job_start) begin
-      job_kind <= start_kind;
+      job_kind <= chosen_kind;
       job_step <= '0;
     end else if (job_end) begin
       job_kind <= JOB_IDLE;
@@ -480,51 +528,80 @@ module dcmb_wstore #(
 
   always_ff @(posedge gated_clk) begin
     if (job_start) begin
-      job_last <= start_last;
-      job_bank <= start_bank;
-      job_linear <= start_linear;
-      for (int row = 0; row < ROWS; row++) begin
-        job_row[row] <= start_linear[LINEAR_BITS-1:8] == (LINEAR_BITS-8)'(row);
+      job_last <= chosen_last;
+      job_bank <= chosen_bank;
+      job_linear <= chosen_linear;
+      for (int column = 0; column < COLUMNS; column++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          column_row[column][row] <= chosen_linear[LINEAR_BITS-1:8] == (LINEAR_BITS-8)'(row);
+        end
       end
-    end else if (issue_advance) begin
+    end else if (issue_valid && issue_advance) begin
       job_linear <= job_linear + LINEAR_BITS'(1);
     end
   end
 
-  // macro operations of each job
+  // Macro operations of each job, decided in the cycle before the one that
+  // issues them, so that the word registers at the macros load from registers.
   always_comb begin
-    issue_valid = 1'b0;
-    issue_write = 1'b0;
-    issue_advance = 1'b0;
-    issue_columns = '1;
-    case (job_kind)
-      JOB_LOAD: begin
-        issue_valid = job_step == 7'd0 || (PARTS == 2 && job_step == 7'd4);
-        issue_advance = issue_valid;
-      end
-      JOB_WRITEBACK: begin
-        issue_valid = job_step == 7'd7 || (PARTS == 2 && job_step == 7'd11);
-        issue_write = 1'b1;
-        issue_advance = issue_valid;
-      end
-      JOB_READ: begin
-        issue_valid = job_step == 7'd0;
-        issue_columns = COLUMNS'(1) << host_column;
-      end
-      JOB_WRITE: begin
-        issue_valid = job_step == 7'd0 || job_step == 7'd4;
-        issue_write = job_step == 7'd4;
-        issue_columns = COLUMNS'(1) << host_column;
-      end
-      JOB_INIT: begin
-        issue_valid = job_step != 7'd0 && job_step != INIT_LAST;
-        issue_write = 1'b1;
-        issue_advance = issue_valid;
-      end
-      default: begin
-        issue_valid = 1'b0;
-      end
-    endcase
+    plan_valid = 1'b0;
+    plan_write = 1'b0;
+    plan_advance = 1'b0;
+    plan_columns = '1;
+    if (job_start) begin
+      case (chosen_kind)
+        JOB_LOAD: begin
+          plan_valid = 1'b1;
+          plan_advance = 1'b1;
+        end
+        JOB_READ, JOB_WRITE: begin
+          plan_valid = 1'b1;
+          plan_columns = COLUMNS'(1) << host_column;
+        end
+        default: begin
+          plan_valid = 1'b0;
+        end
+      endcase
+    end else if (!job_end) begin
+      case (job_kind)
+        JOB_LOAD: begin
+          plan_valid = PARTS == 2 && job_step == 7'd3;
+          plan_advance = 1'b1;
+        end
+        JOB_WRITEBACK: begin
+          plan_valid = job_step == 7'd6 || (PARTS == 2 && job_step == 7'd10);
+          plan_write = 1'b1;
+          plan_advance = 1'b1;
+        end
+        JOB_WRITE: begin
+          plan_valid = job_step == 7'd4;
+          plan_write = 1'b1;
+          plan_columns = COLUMNS'(1) << host_column;
+        end
+        JOB_INIT: begin
+          plan_valid = job_step < INIT_LAST - 7'd1;
+          plan_write = 1'b1;
+          plan_advance = 1'b1;
+        end
+        default: begin
+          plan_valid = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= plan_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    issue_write <= plan_write;
+    issue_advance <= plan_advance;
+    issue_columns <= plan_columns;
   end
 
   // Macros with their word registers. The output registers follow the
@@ -567,12 +644,13 @@ module dcmb_wstore #(
     end
   end
 
-  // row of the job
+  // Row of the job. Each column has its own copy of the row select, because
+  // one copy would drive every bit of all columns.
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
       column_word[column] = '0;
       for (int row = 0; row < ROWS; row++) begin
-        column_word[column] = column_word[column] | ({256{job_row[row]}} & macro_word[row][column]);
+        column_word[column] = column_word[column] | ({256{column_row[column][row]}} & macro_word[row][column]);
       end
     end
   end
@@ -621,56 +699,70 @@ module dcmb_wstore #(
     end
   end
 
+  // The weight is taken in the job's last cycle, and host_done follows with it.
   always_ff @(posedge gated_clk) begin
-    if (job_kind == JOB_READ && job_end) begin
-      host_rdata <= host_weight;
-    end
+    host_rdata <= host_weight;
   end
 
-  // write-back beats arrive two cycles after their request
+  // A write-back beat arrives two cycles after its request, in the cycle
+  // after answer_due.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      capture_valid[0] <= 1'b0;
-      capture_valid[1] <= 1'b0;
+      answer_due <= 1'b0;
     end else begin
-      capture_valid[0] <= wb_req;
-      capture_valid[1] <= capture_valid[0];
+      answer_due <= wb_req;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    capture_sequence[0] <= writeback_sent;
-    capture_sequence[1] <= capture_sequence[0];
+    answer_sequence <= writeback_sent;
   end
 
-  // Host word with one weight replaced. Each weight is picked with a constant
-  // index, because a variable part-select here reads in Yosys as a shift by a
-  // negative amount, which Verilator evaluates wrongly.
-  always_comb begin
+  // Sources of the assembly registers, decided a cycle ahead: write-back
+  // beats, the host word read from the macro, then its one new weight, or
+  // the initialization value. Each weight has its own enable and source
+  // register, so that none of them drives more than 32 bits.
+  always_ff @(posedge gated_clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
       for (int weight = 0; weight < 8; weight++) begin
-        if (host_branch_held[2:0] == 3'(weight)) begin
-          modified_word[column][32*weight +: 32] = host_wdata_held;
+        logic from_beat;
+        logic from_word;
+        logic from_host;
+        logic from_fill;
+        from_beat = answer_due && answer_sequence == {1'(column % 2), 1'(weight / 4)};
+        from_word = job_kind == JOB_WRITE && job_step == 7'd2 && host_column == COLUMN_BITS'(column);
+        from_host = job_kind == JOB_WRITE && job_step == 7'd3 && host_column == COLUMN_BITS'(column)
+                    && host_branch_held[2:0] == 3'(weight);
+        from_fill = job_start && chosen_kind == JOB_INIT;
+        if (rst) begin
+          assembly_load[column][weight] <= 1'b0;
         end else begin
-          modified_word[column][32*weight +: 32] = column_word[column][32*weight +: 32];
+          assembly_load[column][weight] <= from_beat || from_word || from_host || from_fill;
+        end
+        if (from_beat) begin
+          assembly_source[column][weight] <= SOURCE_BEAT;
+        end else if (from_word) begin
+          assembly_source[column][weight] <= SOURCE_WORD;
+        end else if (from_host) begin
+          assembly_source[column][weight] <= SOURCE_HOST;
+        end else begin
+          assembly_source[column][weight] <= SOURCE_FILL;
         end
       end
     end
   end
 
-  assign modify_now = job_kind == JOB_WRITE && job_step == 7'd3;
-  assign fill_now = job_kind == JOB_INIT && job_step == 7'd0;
-
-  // assembly of the words to write, one 128-bit half at a time
+  // assembly of the words to write
   always_ff @(posedge gated_clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (capture_valid[1] && capture_sequence[1][1] == 1'(column % 2) && capture_sequence[1][0] == 1'(half)) begin
-          assembly[column][128*half +: 128] <= wb_data[128*(column/2) +: 128];
-        end else if (modify_now && host_column == COLUMN_BITS'(column)) begin
-          assembly[column][128*half +: 128] <= modified_word[column][128*half +: 128];
-        end else if (fill_now) begin
-          assembly[column][128*half +: 128] <= {4{init_weight}};
+      for (int weight = 0; weight < 8; weight++) begin
+        if (assembly_load[column][weight]) begin
+          case (assembly_source[column][weight])
+            SOURCE_BEAT: assembly[column][32*weight +: 32] <= wb_data[128*(column/2) + 32*(weight % 4) +: 32];
+            SOURCE_WORD: assembly[column][32*weight +: 32] <= column_word[column][32*weight +: 32];
+            SOURCE_HOST: assembly[column][32*weight +: 32] <= host_wdata_held;
+            default: assembly[column][32*weight +: 32] <= init_weight;
+          endcase
         end
       end
     end

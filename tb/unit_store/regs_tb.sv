@@ -794,7 +794,7 @@ module regs_tb;
     pulse_percent = 60;
     pulses_dropped = 65540;
     pulses_discarded = 1000;
-    pulses_delivered = 3000;
+    pulses_delivered = 70000;
     while (pulses_dropped + pulses_discarded + pulses_delivered > 0) begin
       @(negedge clk);
     end
@@ -804,7 +804,7 @@ module regs_tb;
     axi_read(ADDR_DISCARDED);
     axi_read(ADDR_DELIVERED);
     wait_axi();
-    check(model_dropped == 65535, "DROPPED did not reach saturation in the bench");
+    check(model_dropped == 65535 && model_delivered > 65536, "counters did not reach saturation or the upper half in the bench");
 
     // IDLE from enables and busy channels
     axi_write(ADDR_CHAN_CFG + 12'h008, 32'h0000_0021);
