@@ -293,8 +293,9 @@ module dcmb_wstore #(
   end
 
   // The next job is chosen into registers in an idle cycle and starts in the
-  // cycle after, so the start itself is a plain register load. Nothing but a
-  // job start can make the choice wrong, and no choice is made in that cycle.
+  // cycle after, so the start itself is a plain register load. Work that a
+  // choice has seen is withdrawn only by a job start, and a choice made in
+  // the cycle of a start is never used, since the sequencer is busy then.
   assign job_idle = !job_busy;
   assign job_start = job_idle && chosen_valid;
   assign start_writeback = job_start && chosen_kind == JOB_WRITEBACK;
@@ -304,7 +305,7 @@ module dcmb_wstore #(
     if (rst) begin
       chosen_valid <= 1'b0;
     end else begin
-      chosen_valid <= job_idle && !job_start && (|writeback_wanted || load_wanted || host_pending);
+      chosen_valid <= job_idle && (|writeback_wanted || load_wanted || host_pending);
     end
   end
 
@@ -405,8 +406,9 @@ module dcmb_wstore #(
     end
   end
 
-  // The gate opens for any job that can start or is under way, and the
-  // pending states above stay set until their job's last cycle.
+  // The store clock runs in reset and while a job can start or is under way.
+  // Each of these conditions holds until the last cycle of its job, so the
+  // gated registers always see the edge that ends a job.
   always_comb begin
     bank_busy = 1'b0;
     for (int bank = 0; bank < 2; bank++) begin
