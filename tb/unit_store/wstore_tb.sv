@@ -554,6 +554,26 @@ module wstore_tb #(
     // before each traffic phase and starts again at bank 0.
     reset_core();
 
+    // a push and a host command in the first cycle after the reset
+    run_push = 1'b1;
+    run_chan = 4'd2;
+    run_group = 6'd5;
+    host_request(OP_READ, 6, 40, 17, 32'd0, 1'b0);
+    @(negedge clk);
+    run_push = 1'b0;
+    while (!bank_loaded[0]) begin
+      @(negedge clk);
+    end
+    run_chan_of[0] = 2;
+    run_group_of[0] = 5;
+    check_loaded(0, 0);
+    bank_drained = 2'b01;
+    @(negedge clk);
+    bank_drained = 2'b00;
+    wait_host();
+    quiet(20);
+    reset_core();
+
     // back-to-back runs of one group: every load waits for the write-back
     plan_runs(40, 0, 1, 100, 4, 4, 2);
     for (int run = 0; run < 40; run++) begin
