@@ -110,7 +110,7 @@ Ports
 FFT port
 --------
 
-A carrier is eight beats, antennas 0 to 7 in order, all with the same tags. The port expects each channel-symbol whole and in increasing carrier index, which is the order the FFT cluster emits, and then sustains one carrier every 16 cycles. Any other order is processed correctly, more slowly: a carrier that starts a new run waits for its bank to be loaded, which costs up to about 20 cycles when the previous run has to drain and be written back first. Beats may come in consecutive cycles or with gaps, and carriers of different channels may follow each other at any carrier boundary. The input rules (incomplete and discarded carriers) are stated in the specification.
+A carrier is eight beats, antennas 0 to 7 in order, all with the same tags. The port expects each channel-symbol whole and in increasing carrier index, which is the order the FFT cluster emits, and then sustains one carrier every 16 cycles. Any other order is processed correctly, more slowly: a carrier that starts a new run waits for its bank to be loaded, which costs up to about 25 cycles when the previous run has to drain and be written back first. Beats may come in consecutive cycles or with gaps, and carriers of different channels may follow each other at any carrier boundary. The input rules (incomplete and discarded carriers) are stated in the specification.
 
 Demapper port
 -------------

@@ -342,7 +342,7 @@ Sequencer and store
 
 * ``run_push``, ``run_chan``, ``run_group`` from the input stage at each run start, in commit order.
 * ``bank_loaded[1:0]``: the bank holds the weights of the next run to start in it.
-* ``bank_drained[1:0]``: one-cycle pulse when the bank's run has drained.
+* ``bank_drained[1:0]``: one-cycle pulse when the bank's run has drained. ``bank_loaded`` of that bank falls one cycle after the pulse, so the sequencer ignores it for two cycles after pulsing.
 
 Host commands (``dcmb_regs`` to ``dcmb_wstore``)
 
