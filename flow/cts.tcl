@@ -64,9 +64,12 @@ proc sink_distance {net x y} {
 }
 
 # Port buffers
-# Every port that switches must meet a buffer or a register first, and
-# synthesis wired some inputs, the AXI inputs and the resets among them,
-# straight to logic. Ports on a supply or a tie cell do not switch.
+# Every input that switches must meet a buffer first, and every output be
+# driven by a buffer or a register. Synthesis wired some inputs, the AXI
+# inputs and the resets among them, straight to logic or to a register.
+# Ports on a supply or a tie cell do not switch. Setup repair takes out
+# buffers that it finds of no use, the port buffers on the resets among
+# them, so they are kept by dont_touch.
 proc buffer_or_register {inst} {
   regexp {^(BUF|SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -81,7 +84,7 @@ foreach bterm [$block getBTerms] {
   set bare 0
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
-      if {![buffer_or_register [$iterm getInst]]} {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
     }
@@ -89,8 +92,9 @@ foreach bterm [$block getBTerms] {
     set bare 1
   }
   if {$bare} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
-      -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
     incr port_buffers
   }
 }

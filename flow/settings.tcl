@@ -93,7 +93,7 @@ set axi_clock_delay_cell BUFx2_ASAP7_75t_L
 set axi_clock_step 20
 set axi_clock_balance_corners fast
 set macro_gate_master ICGx4_ASAP7_75t_L
-set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffer_cell BUFx6f_ASAP7_75t_L
 
 # Routing; times in ps and s
 set route_pin_layer_adjustment 0.15
