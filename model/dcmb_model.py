@@ -365,6 +365,13 @@ class Model:
             self.beats = []
             self.commit(channel, carrier, symbol, beats)
 
+    def burst(self, carriers, beats, channel, carrier, symbol):
+        if carriers < 1 or not 1 <= beats <= 8:
+            raise ModelError('burst of %d carriers of %d beats' % (carriers, beats))
+        for index in range(carriers):
+            for _ in range(beats):
+                self.beat(channel, (carrier + index) % (1 << 13), symbol, 0)
+
     def commit(self, channel, carrier, symbol, beats):
         config = self.config[channel]
         if not config.enable or carrier > LAST_CARRIER:
@@ -507,6 +514,8 @@ class Model:
         name = command[0]
         if name == 'beat':
             self.beat(*command[1:5])
+        elif name == 'burst':
+            self.burst(*command[1:6])
         elif name in ('gap', 'ready', 'measure'):
             pass
         elif name == 'wait':
@@ -556,6 +565,8 @@ def parse_command(line):
     name = fields[0]
     if name == 'beat':
         return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)]
+    if name == 'burst':
+        return [name, int(fields[1]), int(fields[2]), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16)]
     if name in ('write', 'post'):
         return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3], 16), int(fields[4])]
     if name == 'read':
@@ -569,6 +580,8 @@ def format_command(command):
     name = command[0]
     if name == 'beat':
         return 'beat %x %04x %02x %032x' % tuple(command[1:5])
+    if name == 'burst':
+        return 'burst %d %d %x %04x %02x' % tuple(command[1:6])
     if name in ('write', 'post'):
         return '%s %03x %08x %x %d' % tuple(command[:5])
     if name == 'read':

@@ -690,6 +690,9 @@ module dcmb_tb;
     string word;
     logic [127:0] values [4];
     int number;
+    int carriers;
+    int beats;
+    logic [12:0] carrier;
     real rate;
 
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -737,6 +740,20 @@ module dcmb_tb;
           fft_queue.push_back('{gap: 1'b0, cycles: 0, chan: values[0][3:0], carrier: values[1][12:0],
                                 symbol: values[2][7:0], data: values[3]});
           commit_rule(values[0][3:0], values[1][12:0], values[2][7:0]);
+        end
+        "burst": begin
+          count = $sscanf(text, "%s %d %d %h %h %h", word, carriers, beats, values[0], values[1], values[2]);
+          if (count != 6 || carriers < 1 || beats < 1 || beats > 8) begin
+            fail("burst needs N B C K S, with N at least 1 and B from 1 to 8");
+          end
+          for (int index = 0; index < carriers; index++) begin
+            carrier = values[1][12:0] + 13'(index);
+            repeat (beats) begin
+              fft_queue.push_back('{gap: 1'b0, cycles: 0, chan: values[0][3:0], carrier: carrier,
+                                    symbol: values[2][7:0], data: '0});
+              commit_rule(values[0][3:0], carrier, values[2][7:0]);
+            end
+          end
         end
         "gap": begin
           if ($sscanf(text, "%s %d", word, number) != 2) begin
