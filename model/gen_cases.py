@@ -2,6 +2,7 @@
 """Write the bench's test cases (tests/cases/NAME.stim and NAME.exp)."""
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -197,6 +198,22 @@ class Case:
     def flush(self):
         self.write(dm.ADDR_CTRL, 1)
 
+    def write_weight(self, channel, group, branch, value):
+        self.write(dm.ADDR_WADDR, weight_address(channel, group, branch))
+        self.write(dm.ADDR_WDATA, value)
+        self.write(dm.ADDR_WCMD, 2)
+
+    def read_weight(self, channel, group, branch):
+        self.write(dm.ADDR_WADDR, weight_address(channel, group, branch))
+        self.write(dm.ADDR_WCMD, 1)
+        self.read(dm.ADDR_WDATA)
+
+    def model_state(self):
+        """The model after the commands so far, for values that a case must build on."""
+        model = dm.Model()
+        model.run_commands(copy.deepcopy(self.commands))
+        return model
+
     # FFT port
 
     def beats(self, channel, carrier, symbol, samples, antennas=range(8), gap_chance=0.0, longest_gap=0):
@@ -227,6 +244,10 @@ class Case:
     def gap(self, cycles):
         self.add('gap', cycles)
         self.queue_end += cycles
+
+    def burst(self, carriers, beats, channel, carrier, symbol):
+        self.add('burst', carriers, beats, channel, carrier, symbol)
+        self.queue_end = max(self.queue_end, self.time) + carriers * beats
 
     # Flow
 
@@ -476,8 +497,11 @@ def host_access():
         'weight read, write and initialization against an enabled channel, a disabled',
         'channel whose run is open and a group above 47 (SLVERR, WDATA unchanged), and',
         'against an idle channel (carried out, the next symbol uses the new weights).',
-        'IDLE at each step. Input rules: DELIVERED, DROPPED and DISCARDED, with 300',
-        'single-beat carriers dropped and 20 carriers of a disabled channel discarded.'])
+        'Every weight of one group written, with all eight weights of each word read',
+        'back after the writes of seven of them and again after the eighth. IDLE at',
+        'each step. Input rules: DELIVERED, DROPPED and DISCARDED, with 300 single-beat',
+        'carriers dropped one every other cycle, 20 carriers of a disabled channel',
+        'discarded, and DROPPED driven to 0xFFFF and held there.'])
     case.ready(100)
 
     # Reset values
@@ -563,6 +587,7 @@ def host_access():
     case.write(dm.ADDR_WADDR, weight_address(3, 0, 5))
     case.write(dm.ADDR_WCMD, 1)
     case.read(dm.ADDR_WDATA)
+    weight_words(case, 3, 0)
     case.read(dm.ADDR_IDLE)
     case.set_enable(3, 1)
     case.read(dm.ADDR_IDLE)
@@ -588,6 +613,7 @@ def host_access():
     case.carrier(3, 400, 0x0C, antennas=range(0, 3))
     for index in range(300):
         case.carrier(3, 1000 + index % 2, 0x0D, antennas=range(index % 8, index % 8 + 1))
+        case.gap(1)
     case.stream(11, 0x0C, range(600, 620))
     case.stream(3, 0x0C, range(401, 468))
     case.carrier(12, 401, 0x0C)
@@ -598,7 +624,48 @@ def host_access():
     case.drain()
     case.read(dm.ADDR_DELIVERED)
     case.read(dm.ADDR_IDLE)
+
+    # DROPPED saturation. The single-beat carriers of a burst are dropped one
+    # a cycle, and a whole carrier of a disabled channel drops the last one.
+    case.burst(0xFFFF - case.model_state().dropped, 1, 3, 0, 0x0E)
+    case.burst(1, 8, 12, 0, 0x0E)
+    case.sync()
+    case.read(dm.ADDR_DROPPED)
+    case.burst(3, 1, 3, 0, 0x0F)
+    case.burst(1, 8, 12, 0, 0x0F)
+    case.sync()
+    case.read(dm.ADDR_DROPPED)
+    case.read(dm.ADDR_DISCARDED)
     return case
+
+
+def weight_words(case, channel, group):
+    """Write every weight of an idle group and read each 256-bit word back whole.
+
+    A host write is a read-modify-write of one macro word, so the other seven
+    weights of the word are checked after it. The first weight of each word is
+    left at its old value while the other seven are written, then written
+    itself. INIT_WEIGHT holds a value that no weight has, so a word part
+    refilled from it shows.
+    """
+    common = case.scene(channel).common_weight(dm.CARRIERS_PER_GROUP * group)
+    first = [branch for branch in range(dm.BRANCHES) if branch % 8 == 0]
+    rest = [branch for branch in range(dm.BRANCHES) if branch % 8 != 0]
+    values = {branch: to_q14(common * (1.1 + 0.01 * branch)) for branch in rest}
+    values.update({branch: to_q14(common * (0.9 - 0.01 * branch)) for branch in first})
+    old = case.model_state().weights[channel][group]
+    marker = dm.pack(32767, -32768)
+    if len(set(values.values())) != dm.BRANCHES or marker in values.values() or dm.unpack(marker) in old:
+        raise dm.ModelError('weight values of channel %d group %d are not all distinct' % (channel, group))
+    if any(dm.pack(*old[branch]) == values[branch] for branch in range(dm.BRANCHES)):
+        raise dm.ModelError('a new weight of channel %d group %d equals its old value' % (channel, group))
+
+    case.write(dm.ADDR_INIT_WEIGHT, marker)
+    for branches in (rest, first):
+        for branch in branches:
+            case.write_weight(channel, group, branch, values[branch])
+        for branch in range(dm.BRANCHES):
+            case.read_weight(channel, group, branch)
 
 
 def group_switch():
