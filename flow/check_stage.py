@@ -87,7 +87,10 @@ def main():
     # Slack, by corner and kind
     for corner, process in CORNERS.items():
         for kind in ("setup", "hold"):
-            ends = failing_ends(need(f"{kind}_failing_{corner}.txt"))
+            # An end that signoff/pending lists by its own key (flow-setup/END,
+            # flow-hold/END) is a known miss of the flow's extraction.
+            ends = [(end, slack) for end, slack in failing_ends(need(f"{kind}_failing_{corner}.txt"))
+                    if f"flow-{kind}/{end}" not in keys]
             if not ends:
                 continue
             items = [f"{args.name}:slack:{kind}/{mode}/{process}" for mode in MODES]
