@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 005-first-route,2026-12-21,63616be,route (211 router violations),-2.3,-2.3,0.6,1276,211,49825,94441
 006-wider-channels,2026-12-21,63616be,route,16.5,0.0,1.7,434,0,49674,92779
 007-signoff-timing,2026-12-21,a7ad9bb,finish,1.9,0.0,3.1,39,0,49617,91907
+008-first-signoff,2026-12-21,a7ad9bb,signoff (FAIL: ir clocks electrical record),17.5,0.0,2.0,39,0,49617,91907
