@@ -31,10 +31,14 @@ no run has been recorded yet.
 
    * - Figure
      - Value
-   * - Setup, slow corner, both modes
-     - +17.5 ps (the flow's own extraction read +1.9 ps)
-   * - Hold, fast corner, both modes
-     - +2.0 ps
+   * - Setup, func at SS, TT, FF
+     - +17.5, +87.0, +121.8 ps (the flow's own extraction read +1.9 ps at SS)
+   * - Setup, shift at SS
+     - +693 ps
+   * - Hold, both modes at FF, SS, TT
+     - +2.0, +8.6, +9.2 ps
+   * - Port registers against the mean arrival, clock skew
+     - 19.1 ps (bound 30), 41.1 ps
    * - Clock insertion delay, ``clk`` (tree's own, slow corner)
      - 317 to 332 ps, skew 15 ps
    * - Standard cells (taps and fill apart), area
@@ -44,7 +48,8 @@ no run has been recorded yet.
    * - Router violations, antenna violations
      - 0, none (the kit has no antenna rules)
    * - Power at the workload
-     - 100.0 mW at the typical corner, 85.33 carriers/us
+     - 100.0 mW at the typical corner and 85.33 carriers/us: macros 55.7 mW
+       (42 mW of it the estimates), clock 8.8 mW, leakage 2.1 mW
    * - Static IR drop
      - VDD 8.77% (61.4 mV), VSS 9.59% (67.1 mV), against 3%
 
