@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
+# Synthesized area, against which the fixed outline is compared
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,12 +20,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_width [expr {ceil(sqrt($derived_area * $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {ceil($derived_width / $aspect_ratio / $row_height) * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.2f" $cell_area $macro_area $utilization]
-puts [format "floorplan: core %.3f x %.3f um = %.1f um2, aspect %.3f" \
-  $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
+puts [format "floorplan: derived core %.3f x %.3f um = %.1f um2, aspect %.3f" \
+  $derived_width $derived_height [expr {$derived_width * $derived_height}] [expr {$derived_width / $derived_height}]]
+puts [format "floorplan: fixed core %.3f x %.3f um = %.1f um2, aspect %.3f, utilization %.3f" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {$core_width / $core_height}] \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -30,6 +30,10 @@ set buffer_master fakeregfile_128x64
 set utilization 0.63
 set aspect_ratio 1.6
 set core_margin 2.16
+# Outline fixed at RTL freeze, from the frozen design's synthesis (11,360.3
+# um2 of cells and 34,639.6 um2 of macros at 63% and 1.6:1)
+set core_width 341.82
+set core_height 213.84
 set pin_channel 18.0
 # The backs of neighbouring pairs stand twice the halo apart, so no row
 # too short for a tap is left between them.
