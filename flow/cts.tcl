@@ -143,6 +143,7 @@ proc macro_gate {gate iterm} {
 # Macro clock pins back on, each on the leaf of its own clock nearest to it.
 # Hung one level higher, the weight macros saved hold buffers on their
 # inputs but needed more on their read data, and a third more in all.
+set macro_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm gate output
   set net [[$gate findITerm $output] getNet]
@@ -162,8 +163,20 @@ foreach entry $macro_clocks {
     }
   }
   $iterm connect $best
+  dict incr macro_leaves [$best getName]
   puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Leaf drivers of the macros
+# A weight macro's clock pin loads 25 fF, as much as 40 register clock pins,
+# and the tree sized its leaf without it. Those leaves reached 72 ps at
+# typical after routing, so their drivers are made stronger.
+dict for {name count} $macro_leaves {
+  set driver [[driver_of [$block findNet $name]] getInst]
+  set master [expr {$count > 1 ? $macro_leaf_buffers(shared) : $macro_leaf_buffers(single)}]
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  puts "cts: $name drives $count macro clock pins from $master"
 }
 
 # AXI clock balanced to the core clock

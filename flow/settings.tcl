@@ -82,9 +82,7 @@ set reset_ports {rst_n axi_rst_n}
 
 # Clock tree; times in ps
 # Port registers must sit within 30 ps of the mean arrival, so the whole
-# tree is held to 40 ps. The slew aim is well under the kit's 60 ps at
-# typical, because leaves in the crowded pin channels came out of routing
-# at 62 ps from an aim of 60.
+# tree is held to 40 ps.
 set cts_max_skew 40
 set cts_max_slew 45
 set cts_setup_margin 10
@@ -97,6 +95,8 @@ set axi_clock_delay_cell BUFx2_ASAP7_75t_L
 set axi_clock_step 20
 set axi_clock_balance_corners fast
 set macro_gate_master ICGx4_ASAP7_75t_L
+set macro_leaf_buffers(single) BUFx16f_ASAP7_75t_L
+set macro_leaf_buffers(shared) BUFx24_ASAP7_75t_L
 set port_buffer_cell BUFx6f_ASAP7_75t_L
 
 # Routing; times in ps and s
