@@ -162,6 +162,37 @@ dict for {root flops} $domains {
   }
 }
 
+# Chain ends
+# The flop nearest the scan_out pin goes last. A chain that ended across the
+# core from its pin spent its half cycle of budget on the wire back, and the
+# AXI chain, whose clock arrives late at the slow corner, missed it.
+set synchronizers [concat [dict keys $follower] $followers]
+set index 0
+set ended {}
+foreach chain $chains {
+  lassign $chain root members
+  set pin [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  foreach inst $members {
+    if {[$inst getName] in $synchronizers} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne ""} {
+    set position [lsearch -exact $members $nearest]
+    set members [concat [lreplace $members $position $position] [list $nearest]]
+  }
+  lappend ended [list $root $members]
+  incr index
+}
+set chains $ended
+
 # Wiring
 set listing [open $::env(SCAN_CHAINS) w]
 set index 0
