@@ -163,9 +163,9 @@ dict for {root flops} $domains {
 }
 
 # Chain ends
-# The flop nearest the scan_out pin goes last. A chain that ended across the
-# core from its pin spent its half cycle of budget on the wire back, and the
-# AXI chain, whose clock arrives late at the slow corner, missed it.
+# The flop nearest the scan_out pin goes last, so that the port's half cycle
+# is not spent on wire. The AXI chain's clock arrives about 30 ps late at the
+# slow corner, which leaves that chain little room.
 set synchronizers [concat [dict keys $follower] $followers]
 set index 0
 set ended {}
