@@ -301,7 +301,39 @@ Floorplan. The FFT capture, valid and ready registers sit against the west edge,
 
 Pins. ``fft_*`` on the west edge, ``dm_*`` on the east edge, ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge, west of the lane 1 macro row.
 
-Power. M1 rails, M2 followpins, M5 and M6 straps, and M8 and M9 straps that are the block's supply pins. Signals route on M1 to M7. The static drop must stay within 3% of the supply on each rail at the workload's power, with 3.0 mW added to each weight macro and 1.5 mW to each buffer macro on top of their Liberty power.
+Power. M1 rails, M2 followpins, and straps on M5 to M9. The M8 and M9 straps are the block's supply pins, which the chip's grid meets all along their length. Signals route on M1 to M7. The static drop must stay within 3% of the supply on each rail at the workload's power, with 3.0 mW added to each weight macro and 1.5 mW to each buffer macro on top of their Liberty power. In the kit M7 to M9 have the same sheet resistance (about 0.4 ohm a square), so the upper straps do not spread current any better than M7 unless they are wide and close.
+
+The block draws about 100 mW, or 143 mA at 0.7 V, which is 2 uA/um2 over the core on average and about three times that in the lane region. A strap of pitch p fed every L along its length carries j p per um and drops r j p L^2 / 8 at mid-span, where r is its resistance per um. With the first grid (M7 to M9 every 43.2 um, fed at sixteen points a net) the west part drooped 45 to 61 mV, most of it on M9 between sparse feed points and on M6 and M7 between straps 43 um apart. The grid is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width um
+     - Pitch um
+     - Drop in the lane region, mV
+   * - M5 (core, macros)
+     - 0.12
+     - 5.4, 2.7
+     - about 2
+   * - M6
+     - 0.288
+     - 10.8
+     - about 1
+   * - M7
+     - 0.544
+     - 10.8
+     - under 1
+   * - M8
+     - 2.0
+     - 10.8
+     - under 1
+   * - M9
+     - 2.0
+     - 10.8
+     - about 4 (fed every 50 um)
+
+The drops are taken at 6 uA/um2 and add up to about 8 mV, against 21 mV (3%), with vias and the rails on top. Over a buffer macro, which draws 4.4 mW on 281 um2, the macro grid's M5 straps at 2.7 um drop about 3 mV more. The M5 straps and the M7 straps take about 7% and 16% of those layers' tracks. M8 and M9 are at their widest (2 um). The connections from M6 to M7 and from M8 to M9 keep cut pitches of 0.078 and 0.114 um, within the kit's cut spacing.
 
 Clock tree. The macros' clock pins are on the register tree. Registers on FFT and demapper port paths stay within 30 ps of the mean clock arrival.
 

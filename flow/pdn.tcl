@@ -10,9 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# M7 carries only a sparse set of straps under the M9 pins, which links the
-# horizontal M6 and M8 straps. The cut pitches on V6 and V8 keep pdngen's
-# via arrays within the deck's cut spacing on ASAP7.
+# The cut pitches on V6 and V8 keep pdngen's via arrays within the deck's
+# cut spacing on ASAP7. M8 and M9 are no thicker than M7 in the kit, so
+# they are made wide and close to spread the current of the lane region.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -31,10 +31,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cu
 # Macro grids
 # Every macro has its supply on horizontal M4 stripes, in every orientation
 # that the floorplan uses. M5 straps across the macro reach them and join
-# the core grid's M6 straps above.
+# the core grid's M6 straps above. They stand twice as close as the core's,
+# because a buffer macro draws over 4 mW on 8 um of width.
 define_pdn_grid -name macros -macro -cells [list $weight_master $buffer_master] \
   -voltage_domains CORE -orient {R0 MY MX R180} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

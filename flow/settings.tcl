@@ -56,15 +56,16 @@ set clock_layers M4-M7
 # Power grid
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
-set m7_pitch 43.2
-set m8_width 1.6
-set m8_pitch 43.2
-set m9_width 1.6
-set m9_pitch 43.2
+set m7_pitch 10.8
+set m8_width 2.0
+set m8_pitch 10.8
+set m9_width 2.0
+set m9_pitch 10.8
+set macro_m5_pitch 2.7
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 # The macro grids stop short of the row keep-out, so that the core straps
