@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006-wider-channels,2026-12-21,63616be,route,16.5,0.0,1.7,434,0,49674,92779
 007-signoff-timing,2026-12-21,a7ad9bb,finish,1.9,0.0,3.1,39,0,49617,91907
 008-first-signoff,2026-12-21,a7ad9bb,signoff (FAIL: ir clocks electrical record),17.5,0.0,2.0,39,0,49617,91907
+010-clock-slew-scan-ends,2026-12-21,dbd8906,signoff clocks electrical slack (FAIL: setup/func/SS),-0.9,-3.7,4.9,47,0,49788,93118
