@@ -52,7 +52,7 @@ The last column names the bench run (``+test=NAME``), assertion or layout run th
    * - R8
      - Rotated weight macros turn their M4 pins and supply stripes across the routing direction.
      - Serious
-     - No macro is turned by a right angle (R0, MY, MX and R180 allowed, R90 and its kin never). The weight macros stand in facing pairs with a pin channel, lane 0 north at MY and R0 and lane 1 south at R180 and MX, so both rows' read pins face the band.
+     - Every macro at R0 or MY, in facing pairs with a pin channel, lane 0 north and lane 1 south.
      - Floorplan check in CI (orientation), placement picture
    * - R9
      - The error stage (subtract, two-way shift, round, clamp) is about 20 gate levels and the 37-bit sum with rounding about 17, against about 14 in a cycle.

@@ -297,7 +297,7 @@ Physical plan
 
 Sizes. The plan estimates 66,000 cells before scan and repair. At ASAP7's average of about 0.2 um2 a cell this is near 13,000 um2 of cells. The macros cover 12 x 33.25 x 84 + 4 x 8.36 x 33.6 = 34,640 um2. At 63% starting utilization the core needs (34,640 + 13,000) / 0.63, about 75,600 um2, so a 1.6:1 core near 348 x 217 um. The outline is fixed at RTL freeze from the synthesized area of the frozen design, which has 11,360.3 um2 of cells and 34,639.6 um2 of macros. At 63% and 1.6:1 that gives a core of 341.82 x 213.84 um (6,330 sites by 792 rows) inside a die of 346.14 x 218.16 um, with a margin of 2.16 um. The floorplan keeps this outline and prints the figure derived from the current netlist beside it.
 
-Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs with a pin channel of about 14 um, which holds the store's word registers. Lane 0's row lies along the north edge at MY on the left of each pair and R0 on the right. Lane 1's row lies along the south edge and is the north row turned over about the band (R180 on the left, MX on the right). A weight macro's read pins are at the foot of its pin edge, so in both rows they face the band, which holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. No macro is turned by a right angle, because its pins and supply stripes are on M4, which is horizontal. R0, MY, MX and R180 keep them horizontal, while R90 and its kin never appear.
+Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs (MY on the left, R0 on the right) with a pin channel of about 14 um, which holds the store's word registers. Lane 0's row lies along the north edge and lane 1's along the south edge, and the band between them holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. Every macro stays at R0 or MY, because its pins and supply stripes are on M4, which is horizontal.
 
 Pins. ``fft_*`` on the west edge, ``dm_*`` on the east edge, ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge, west of the lane 1 macro row.
 

@@ -159,20 +159,20 @@ def main():
         x, y, orient = component["place"]
         width, height = masters[component["master"]]["size"]
         boxes[name] = (x, y, x + width * dbu, y + height * dbu)
-        if orient not in ("N", "FN", "FS", "S"):
+        if orient not in ("N", "FN"):
             turned.append(f"{name} {orient}")
         if (x - core_x0) % site:
             off_grid.append(name)
-    check(not turned, f"no macro turned by a right angle, R0, MY, MX and R180 only ({len(turned)} not: {turned[:3]})")
+    check(not turned, f"macros at R0 or MY only ({len(turned)} not: {turned[:3]})")
     check(not off_grid, f"macros on the site grid ({len(off_grid)} off: {off_grid[:3]})")
     weights = {name: box for name, box in boxes.items() if macros[name]["master"] == settings["weight_master"]}
     check(len(weights) == 12 and len(boxes) == 16, f"{len(weights)} weight macros of 12, {len(boxes)} macros of 16")
     north = sorted((box for box in weights.values() if box[3] >= core_y1 - row_height), key=lambda box: box[0])
     south = sorted((box for box in weights.values() if box[1] <= core_y0 + row_height), key=lambda box: box[0])
     check(len(north) == 6 and len(south) == 6, f"weight rows on the north edge ({len(north)}) and the south edge ({len(south)})")
-    for edge, row, pair, names in (("north", north, ["FN", "N"], "MY then R0"), ("south", south, ["S", "FS"], "R180 then MX")):
+    for edge, row in (("north", north), ("south", south)):
         orients = [macros[name]["place"][2] for box in row for name in weights if weights[name] == box]
-        check(orients == pair * 3, f"{edge} row in facing pairs, {names}: {' '.join(orients)}")
+        check(orients == ["FN", "N"] * 3, f"{edge} row in facing pairs, MY then R0: {' '.join(orients)}")
         channels = [(row[2 * pair + 1][0] - row[2 * pair][2]) / dbu for pair in range(len(row) // 2)]
         check(all(12.0 <= channel <= 18.0 for channel in channels), f"{edge} pin channels {channels} um (about 14)")
 

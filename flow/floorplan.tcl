@@ -50,8 +50,7 @@ proc snap {value origin pitch} {
 # Weight macros
 # Lane l owns store columns 2l and 2l+1. Row r of the store is pair r of the
 # lane's row, counted from the west. The pin edges of a pair face each other
-# across the channel, so column 2l is mirrored. The south row is the north
-# row turned over, so that the read pins of both rows face the band.
+# across the channel, so column 2l is mirrored.
 set weight_width 33.25
 set weight_height 84.0
 set pair_width [expr {2 * $weight_width + $pin_channel}]
@@ -74,11 +73,10 @@ foreach inst [$block getInsts] {
   set x [snap $x $core_left $site_width]
   if {$lane == 0} {
     set y [snap [expr {$core_top - $weight_height}] $core_bottom $row_height]
-    set orient [expr {$half == 0 ? "MY" : "R0"}]
   } else {
     set y $core_bottom
-    set orient [expr {$half == 0 ? "R180" : "MX"}]
   }
+  set orient [expr {$half == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   incr weights
 }

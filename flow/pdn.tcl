@@ -29,12 +29,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
 
 # Macro grids
-# Every macro has its supply on horizontal M4 stripes, in every orientation
-# that the floorplan uses. M5 straps across the macro reach them and join
-# the core grid's M6 straps above. They stand twice as close as the core's,
-# because a buffer macro draws over 4 mW on 8 um of width.
+# Every macro has its supply on horizontal M4 stripes. M5 straps across the
+# macro reach them and join the core grid's M6 straps above. They stand
+# twice as close as the core's, because a buffer macro draws over 4 mW on
+# 8 um of width.
 define_pdn_grid -name macros -macro -cells [list $weight_master $buffer_master] \
-  -voltage_domains CORE -orient {R0 MY MX R180} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+  -voltage_domains CORE -orient {R0 MY} -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing 0.072 -pitch $macro_m5_pitch -offset 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend faults "status [$inst getPlacementStatus]"
   }
-  if {[$inst getOrient] ni {R0 MY MX R180}} {
+  if {[$inst getOrient] ni {R0 MY}} {
     lappend faults "orientation [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
