@@ -98,7 +98,11 @@ def main():
                 items += [f"{args.name}:slack:output_hold/{mode}/{process}" for mode in MODES]
             worst = min(slack for _, slack in ends)
             line = f"{kind} at the {corner} corner: {len(ends)} ends, worst {worst:.1f} ps"
-            if listed(keys, items):
+            # Before routing the slack rests on estimated wires and the route
+            # stage repairs again, so only a routed stage is held to it.
+            if not args.routed:
+                print(f"check_stage: estimate, {line}")
+            elif listed(keys, items):
                 print(f"check_stage: pending, {line}")
             else:
                 faults.append(line)
