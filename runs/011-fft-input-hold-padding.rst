@@ -79,6 +79,12 @@ estimate read these paths at least 13.5 ps better than the flow's
 extraction after routing. The trim costs hold at FF and does not close setup at SS,
 so the route stage was left unchanged and the trim is not committed.
 
+A control build of the same commit without the trim routed with 32 FFT
+capture registers short at SS (worst -5.7 ps) and ``scan_out[15]`` at
+-19.6 ps, with hold met at both corners (worst +0.5 ps at FF). The new
+floorplan alone makes the FFT miss wider, and the trim cut it to seven
+ends without raising the worst of them.
+
 Results
 -------
 
@@ -87,27 +93,38 @@ Results
 
    * - Figure
      - Run 010 (sign-off)
-     - Trim on 365e417 (flow's extraction)
+     - 365e417 (flow's extraction)
+     - 365e417 with the trim (flow's extraction)
    * - Setup at SS, FFT ends
      - -0.9 ps, 7 ends
+     - -5.7 ps, 32 ends
      - -6.0 ps, 7 ends
+   * - Setup at SS, ``scan_out[15]``
+     - met
+     - -19.6 ps
+     - -18.0 ps
    * - Hold at FF, FFT ends
      - +12.5 ps
+     - met
      - -3.5 ps, 8 ends
    * - Hold buffers taken off the FFT inputs
+     - none
      - none
      - 115
    * - Global route overflow
      - 47 tracks
+     - 6 tracks
      - 6 tracks
 
 What failed and what was not checked
 ------------------------------------
 
 The miss stays open and is listed in signoff/pending with run 010's
-figure. Sign-off did not run on the trimmed build, and no build of
-365e417 without the trim was made, so the FFT figures of the new floorplan
-without it are not known. The fix this points to is on the clock side: the
+figure. Sign-off did not run on either build of 365e417, so the new
+floorplan's figures come from the flow's extraction only. Note that this
+row also lets the stage check pass the flow's setup misses at the slow
+corner, ``scan_out[15]`` among them, which belongs to the new floorplan
+and has no row of its own yet. The fix this points to is on the clock side: the
 FFT capture registers and the ``fft_ready`` register on one leaf whose late
 arrival at FF and early arrival at SS both sit near the reference pin's,
 so that hold at FF needs one or two buffers, and wire instead of BUFx2
