@@ -43,15 +43,28 @@ set_output_delay {*}$axi_clock -max 586 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # Test port, clk
-# The scan ports have no budget of their own. Chain ends get half a core
-# cycle, which the shift clock meets with room and which keeps the first and
-# last flop of a chain near their pins. scan_en changes cycles ahead of the
+# The scan ports have no budget of their own. Chain ends get half a cycle
+# of the clock of their chain's flops, which the shift clock meets with room
+# and which keeps the first and last flop of a chain near their pins. Chains
+# 0 to 14 are on clk and chain 15 on axi_clk, because the stitch puts the
+# AXI flops last and stops if it cannot. scan_en changes cycles ahead of the
 # edge that it concerns, so its tree gets the whole cycle.
 set test_clock [at_mean_arrival clk]
-set_input_delay {*}$test_clock -max 366 [get_ports {scan_in[*]}]
-set_input_delay {*}$test_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$test_clock -max 366 [get_ports {scan_out[*]}]
-set_output_delay {*}$test_clock -min 0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$test_clock -max 366 $core_scan_in
+set_input_delay {*}$test_clock -min 0 $core_scan_in
+set_output_delay {*}$test_clock -max 366 $core_scan_out
+set_output_delay {*}$test_clock -min 0 $core_scan_out
+set axi_test_clock [at_mean_arrival axi_clk]
+set_input_delay {*}$axi_test_clock -max 732 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_test_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$axi_test_clock -max 732 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_test_clock -min 0 [get_ports {scan_out[15]}]
 set_input_delay {*}$test_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$test_clock -min 0 [get_ports scan_en]
 

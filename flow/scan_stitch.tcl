@@ -94,6 +94,14 @@ foreach inst [$block getInsts] {
   incr flop_count
 }
 
+# The largest domain takes the first chains and the AXI domain the last, so
+# that the SDC can time scan_in and scan_out of the last chain on axi_clk.
+set by_size [lsort -decreasing -integer -index 1 [lmap root [dict keys $domains] { list $root [llength [dict get $domains $root]] }]]
+set domains [dict create {*}[concat {*}[lmap pair $by_size { list [lindex $pair 0] [dict get $domains [lindex $pair 0]] }]]]
+if {[lindex [dict keys $domains] end] ne "axi_clk"} {
+  error "scan: the last chain would not be on axi_clk, which the SDC assumes"
+}
+
 # Synchronizers
 # The second stage follows its first stage in the chain, so that no chain
 # ends on a first stage and the first stage feeds only the second.
