@@ -297,7 +297,7 @@ Physical plan
 
 Sizes. The plan estimates 66,000 cells before scan and repair. At ASAP7's average of about 0.2 um2 a cell this is near 13,000 um2 of cells. The macros cover 12 x 33.25 x 84 + 4 x 8.36 x 33.6 = 34,640 um2. At 63% starting utilization the core needs (34,640 + 13,000) / 0.63, about 75,600 um2, so a 1.6:1 core near 348 x 217 um. The outline is fixed at RTL freeze from the synthesized area of the frozen design, which has 11,360.3 um2 of cells and 34,639.6 um2 of macros. At 63% and 1.6:1 that gives a core of 341.82 x 213.84 um (6,330 sites by 792 rows) inside a die of 346.14 x 218.16 um, with a margin of 2.16 um. The floorplan keeps this outline and prints the figure derived from the current netlist beside it.
 
-Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs (MY on the left, R0 on the right) with a pin channel of about 14 um, which holds the store's word registers. Lane 0's row lies along the north edge and lane 1's along the south edge, and the band between them holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. Every macro stays at R0 or MY, because its pins and supply stripes are on M4, which is horizontal.
+Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs (MY on the left, R0 on the right) with a pin channel of 18 um, which holds the store's word registers. The plan's 14 um left the south row's middle channel over the router's capacity (runs 005 and 006), and 18 um is the widest the west part allows. Lane 0's row lies along the north edge and lane 1's along the south edge, and the band between them holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. Every macro stays at R0 or MY, because its pins and supply stripes are on M4, which is horizontal.
 
 Pins. ``fft_*`` on the west edge, ``dm_*`` on the east edge, ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge, west of the lane 1 macro row.
 
@@ -337,7 +337,7 @@ The drops are taken at 6 uA/um2 and add up to about 8 mV, against 21 mV (3%), wi
 
 Clock tree. The macros' clock pins are on the register tree. Registers on FFT and demapper port paths stay within 30 ps of the mean clock arrival.
 
-Test. Full scan, 16 chains of about equal length stitched by location, no chain mixing ``clk`` and ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge.
+Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and ``axi_clk``. The 20,500 flops on ``clk`` form chains 0 to 14 of about 1,360 flops each, and the 96 flops of the AXI front end form chain 15 on ``axi_clk``, which is as long as that domain allows. Each chain ends at the flop nearest its ``scan_out`` pin, and the ends of chain 15 are timed on ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge.
 
 Budgets
 -------
