@@ -19,7 +19,7 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place cts route finish handoff signoff check early picture layout-picture ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco handoff signoff check early picture layout-picture ci clean FORCE
 all: finish
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
@@ -118,6 +118,28 @@ $(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb
 	touch $@
 
 finish: $(BUILD)/finish/checked
+
+# Hold ECO on the finished database. The buffers are judged with sign-off's
+# parasitics at the fast corner where a sign-off run has left them, else
+# with the flow's own extraction.
+ECO_PINS := flow/eco_hold_pins.txt
+ECO_PARASITICS ?= $(wildcard build/signoff/parasitics/FF.spef)
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/finish/checked FORCE
+	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/eco/dcmb.odb: $(BUILD)/eco/inputs.sha
+	STEP=edit CORNER=fast IN=$(BUILD)/finish/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v \
+	  PINS=$(ECO_PINS) PARASITICS=$(ECO_PARASITICS) SDC=$(FUNC_SDC) REPORTS=$(@D)/reports \
+	  $(LAYOUT) flow/eco.tcl > $(@D)/log.txt 2>&1
+	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
+
+$(BUILD)/eco/checked: $(BUILD)/eco/dcmb.odb
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
+	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
+	touch $@
+
+eco: $(BUILD)/eco/checked
 
 # Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
 HANDOFF := $(BUILD)/handoff
