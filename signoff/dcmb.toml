@@ -4,14 +4,16 @@ design = "design.json"
 # axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
-# The flow's build folder; another build is judged with -D flow=FOLDER
+# The flow's build folder and the stage whose layout is judged; another
+# build is judged with -D flow=FOLDER, the hold ECO's layout with -D stage=eco
 [vars]
 flow = "build/flow"
+stage = "finish"
 
 [files]
 synth = "$flow/synth/dcmb.v"
-def = "$flow/finish/dcmb.def"
-gds = "$flow/finish/dcmb.gds"
+def = "$flow/$stage/dcmb.def"
+gds = "$flow/$stage/dcmb.gds"
 
 # Scan chain ends in both modes, half a core cycle as the SDC derives
 [[timing.port]]
