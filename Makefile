@@ -190,9 +190,9 @@ ci:
 SIGNOFF_CORES ?= 4
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) finish
+	$(MAKE) eco
 	status=0; \
-	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) --out build/signoff || status=1; \
+	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=eco --out build/signoff || status=1; \
 	for check in xprop scan utilization vt-mix leakage clock-tree; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
