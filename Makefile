@@ -170,7 +170,7 @@ picture: $(BUILD)/place/dcmb.odb
 
 # The routed layout for the README, in the same way
 layout-picture: $(BUILD)/finish/checked
-	DEF=$(BUILD)/finish/dcmb.def PNG=$(BUILD)/finish/layout_full.png $(VIEWER) flow/route_picture.tcl > $(BUILD)/finish/picture.log 2>&1
+	WIRES=1 DEF=$(BUILD)/finish/dcmb.def PNG=$(BUILD)/finish/layout_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/finish/picture.log 2>&1
 	pngquant --force --output $(BUILD)/finish/layout.png 16 $(BUILD)/finish/layout_full.png
 
 # Continuous integration: sign-off's source checks, the flow as far as it
