@@ -87,12 +87,24 @@ block below it. The func and shift modes read the same hold at FF.
 What failed and what was not checked
 ------------------------------------
 
-The two pending rows for hold at FF must leave before the slack step
-passes, and the Makefile's sign-off target stops at finish and runs no ECO
-stage, so a whole sign-off run still judges the finish stage's layout.
-Only sign-off's slack step ran on the new layout. Its routing, DRC, LVS,
-equivalence and electrical checks did not, and the hand-off views were
-not rewritten from the ECO's database. The buffer adds about 28 ps at FF
+The two pending rows for hold at FF have since left the list, and
+``make signoff`` now runs the ECO stage and judges its layout
+(``-D stage=eco``). A second run on the ECO's layout took the layout and
+logic checks that a new cell and two rerouted nets can move
+(``--only routing,electrical,lvs,equiv,rtl,slack,clocks,placement,structure``)::
+
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+
+DRC, IR drop, power, gate simulation and the rest of the whole command
+were not run on the ECO's layout, and the hand-off views were not
+rewritten from its database. The buffer adds about 28 ps at FF
 where 0.3 ps was needed, because BUFx2 is the smallest buffer the cell
 list allows, and the path had 465 ps of setup to spend at SS. The new
 worst hold at FF (+3.1 ps on a scan input) was already there in the final
