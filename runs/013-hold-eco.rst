@@ -102,8 +102,10 @@ logic checks that a new cell and two rerouted nets can move
    PASS  rtl          6 of 6 items passed
    PASS  routing      6 of 6 items passed
 
-DRC, IR drop, power, gate simulation and the rest of the whole command
-were not run on the ECO's layout, and the hand-off views were not
+Its clocks check had not finished after 36 minutes and was stopped, so
+clock slew and port skew were not judged on the ECO's layout (the ECO adds
+no clock cell and touches no clock net). DRC, IR drop, power, gate
+simulation and the rest of the whole command were not run on it either, and the hand-off views were not
 rewritten from its database. The buffer adds about 28 ps at FF
 where 0.3 ps was needed, because BUFx2 is the smallest buffer the cell
 list allows, and the path had 465 ps of setup to spend at SS. The new
