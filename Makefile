@@ -119,11 +119,13 @@ $(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb
 
 finish: $(BUILD)/finish/checked
 
-# Hold ECO on the finished database. The buffers are judged with sign-off's
-# parasitics at the fast corner where a sign-off run has left them, else
-# with the flow's own extraction.
+# Hold ECO on the finished database. A buffer goes in front of every listed
+# pin whatever its slack, so the layout rebuilds from committed files. The
+# slack reports use the flow's own extraction, or sign-off's FF parasitics
+# of this same layout when given as ECO_PARASITICS=FILE; a default taken
+# from build/signoff could belong to another layout.
 ECO_PINS := flow/eco_hold_pins.txt
-ECO_PARASITICS ?= $(wildcard build/signoff/parasitics/FF.spef)
+ECO_PARASITICS ?=
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/finish/checked FORCE
 	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))

@@ -172,8 +172,7 @@ dict for {root flops} $domains {
 
 # Chain ends
 # The flop nearest the scan_out pin goes last, so that the port's half cycle
-# is not spent on wire. The AXI chain's clock arrives about 30 ps late at the
-# slow corner, which leaves that chain little room.
+# of its chain's clock is not spent on wire.
 set synchronizers [concat [dict keys $follower] $followers]
 set index 0
 set ended {}

@@ -15,7 +15,8 @@ synth = "$flow/synth/dcmb.v"
 def = "$flow/$stage/dcmb.def"
 gds = "$flow/$stage/dcmb.gds"
 
-# Scan chain ends in both modes, half a core cycle as the SDC derives
+# Scan chain ends in both modes, at least half a core cycle; the SDC gives
+# the AXI chain's ends half an axi_clk cycle
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 0.366]
