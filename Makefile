@@ -19,7 +19,7 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place cts route finish eco handoff signoff check early picture layout-picture ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco recover handoff signoff check early picture layout-picture ci clean FORCE
 all: finish
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
@@ -143,18 +143,49 @@ $(BUILD)/eco/checked: $(BUILD)/eco/dcmb.odb
 
 eco: $(BUILD)/eco/checked
 
-# Hand-off views: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC
+# Leakage recovery on the hold ECO's layout: cells of the faster flavors
+# move to slower ones where setup slack allows (flow/recover.tcl). Slack is
+# read with the flow's SDC, whose scan_en is free, so the scan enable tree
+# and the scan paths keep the speed that the stage check asks of them. The
+# stage's reports and check are those of the ECO.
+$(BUILD)/recover/inputs.sha: $(BUILD)/eco/checked FORCE
+	$(call hash_inputs,$(BUILD)/eco/dcmb.odb flow/recover.tcl flow/eco.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES),SDC=$(FLOW_SDC))
+
+$(BUILD)/recover/dcmb.odb: $(BUILD)/recover/inputs.sha
+	IN=$(BUILD)/eco/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef SDC=$(FLOW_SDC) \
+	  REPORTS=$(@D)/reports $(LAYOUT) flow/recover.tcl > $(@D)/log.txt 2>&1
+	@grep '^recover:' $(@D)/log.txt
+	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
+
+$(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
+	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
+	touch $@
+
+recover: $(BUILD)/recover/checked
+
+# Hand-off views of the recovered layout: GDS, LEF abstract, Liberty at SS
+# and FF (one session a corner), netlist, SPEF, SDC, and the Vt mix and
+# leakage before and after recovery
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/finish/checked
+HANDOFF_STAGE := $(BUILD)/recover
+handoff: $(BUILD)/recover/checked
 	@mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $(FUNC_SDC) | sed 's|constraints/dcmb_ports.sdc|$(HANDOFF)/dcmb_ports.sdc|' > $(HANDOFF)/dcmb_views.sdc
 	grep -v '^set_driving_cell' constraints/dcmb_ports.sdc > $(HANDOFF)/dcmb_ports.sdc
 	for corner in slow fast; do \
-	  IN=$(BUILD)/finish/dcmb.odb SPEF=$(BUILD)/finish/dcmb.spef SDC=$(HANDOFF)/dcmb_views.sdc CORNER=$$corner \
+	  IN=$(HANDOFF_STAGE)/dcmb.odb SPEF=$(HANDOFF_STAGE)/dcmb.spef SDC=$(HANDOFF)/dcmb_views.sdc CORNER=$$corner \
 	    OUT=$(HANDOFF) $(LAYOUT) flow/views.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(BUILD)/finish/dcmb.gds $(BUILD)/finish/dcmb.v $(BUILD)/finish/dcmb.spef $(HANDOFF)/
+	cp $(HANDOFF_STAGE)/dcmb.gds $(HANDOFF_STAGE)/dcmb.v $(HANDOFF_STAGE)/dcmb.spef $(HANDOFF)/
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
+	{ echo "before recovery (finish stage)"; \
+	  python3 checks/vt_mix.py $(BUILD)/finish/dcmb.def --report-only; \
+	  python3 checks/leakage.py $(BUILD)/finish/dcmb.def; \
+	  echo "after recovery (recover stage, handed off)"; \
+	  python3 checks/vt_mix.py $(HANDOFF_STAGE)/dcmb.def; \
+	  python3 checks/leakage.py $(HANDOFF_STAGE)/dcmb.def; } > $(HANDOFF)/vt_mix.txt
+	cat $(HANDOFF)/vt_mix.txt
 	ls -l $(HANDOFF)
 
 # Checks of the placed design
@@ -185,17 +216,20 @@ ci:
 	$(MAKE) route
 	$(MAKE) eqcheck
 
-# Sign-off: the whole flow from a clean build to GDS, the sign-off command in
-# both modes, and the project's own checks. Every part runs, and the target
-# fails at the end if any part failed. The sign-off command runs on four
+# Sign-off: the whole flow from a clean build to GDS with the hold ECO and
+# the leakage recovery, the sign-off command in both modes on the recovered
+# layout, the project's own checks and the hand-off views. Every part runs,
+# and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv. The sign-off command runs on four
 # cores, since a run on eight ran out of memory beside other jobs.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) eco
+	$(MAKE) recover
 	status=0; \
-	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=eco --out build/signoff || status=1; \
-	for check in xprop scan utilization vt-mix leakage clock-tree; do $(MAKE) $$check || status=1; done; \
+	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=recover $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	for check in xprop scan utilization vt-mix leakage clock-tree handoff; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:

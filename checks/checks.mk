@@ -35,12 +35,15 @@ utilization: $(BUILD)/floorplan/dcmb.odb $(BUILD)/place/dcmb.odb
 	python3 checks/utilization.py $(BUILD)/floorplan/dcmb.def --min 62.5 --max 63.5
 	python3 checks/utilization.py $(BUILD)/place/dcmb.def --report-only
 
-# Vt mix and typical leakage of the final layout, judged against the product mix
-vt-mix: $(BUILD)/eco/checked
-	python3 checks/vt_mix.py $(BUILD)/eco/dcmb.def
+# Vt mix and typical leakage of the recovered layout, judged against the
+# product mix, with the finished layout's figures before recovery
+vt-mix: $(BUILD)/recover/checked
+	python3 checks/vt_mix.py $(BUILD)/finish/dcmb.def --report-only
+	python3 checks/vt_mix.py $(BUILD)/recover/dcmb.def
 
-leakage: $(BUILD)/eco/checked
-	python3 checks/leakage.py $(BUILD)/eco/dcmb.def
+leakage: $(BUILD)/recover/checked
+	python3 checks/leakage.py $(BUILD)/finish/dcmb.def
+	python3 checks/leakage.py $(BUILD)/recover/dcmb.def
 
 clock-tree: $(BUILD)/cts/dcmb.def
 	@mkdir -p $(CHECKS)/clock_tree

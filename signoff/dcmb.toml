@@ -5,7 +5,9 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # The flow's build folder and the stage whose layout is judged; another
-# build is judged with -D flow=FOLDER, the hold ECO's layout with -D stage=eco
+# build is judged with -D flow=FOLDER, the hold ECO's layout with
+# -D stage=eco and the recovered layout, which is handed off, with
+# -D stage=recover
 [vars]
 flow = "build/flow"
 stage = "finish"
@@ -14,6 +16,12 @@ stage = "finish"
 synth = "$flow/synth/dcmb.v"
 def = "$flow/$stage/dcmb.def"
 gds = "$flow/$stage/dcmb.gds"
+
+# The ECO stages after finish add hold buffers and change Vt flavors only:
+# the judged layout is held to the finished one
+[frozen]
+start = "$flow/finish/dcmb.def"
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 
 # Scan chain ends in both modes, at least half a core cycle; the SDC gives
 # the AXI chain's ends half an axi_clk cycle

@@ -1,0 +1,185 @@
+# Leakage recovery on the routed database after the hold ECO.
+#
+# Standard cells of the SLVT and LVT flavors move to RVT, or SLVT cells to
+# LVT where RVT is too slow, wherever the setup slack through the cell stays
+# at or above the recovery floor. The flavors of a cell share their outline,
+# pins and wiring and differ only in the implant layers, so a swap changes
+# no wire. The clock network (buffers, gates and delay cells that reach a
+# clock pin) keeps its cells, so the tree's skew and insertion delay stay as
+# built, and so do the registers, whose hold needs would move with them,
+# and the port buffers, which the flow keeps untouched for the port budgets.
+#
+# Slack comes from the flow's extraction at both corners.
+
+source flow/corners.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Floor of setup slack through a swapped cell, in ps. The flow's
+# extraction reads the worst setup about 6 ps below sign-off's, so the
+# floor keeps some 35 ps of sign-off slack on every swapped path.
+set floor 30
+
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+proc worst_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# Worst setup slack over a cell's output pins, in the SDC's unit (ps); a
+# tie cell, whose output starts no timed path, gets a large figure.
+proc output_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {![string is double -strict $slack]} continue
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Clock network: walk back from every clock pin of a register or macro
+# through the drivers of its net, following only the clock input of a
+# clock gate and the single input of a buffer or inverter.
+set clock_cells [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      lappend queue [$iterm getNet]
+    }
+  }
+}
+set seen [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    dict set clock_cells [$driver getName] 1
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    foreach input $inputs {
+      if {[llength $inputs] == 1 || [[$input getMTerm] getSigType] eq "CLOCK"} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+puts "recover: [dict size $clock_cells] cells in the clock network keep their flavor"
+
+# Candidates: combinational and tie cells of the faster flavors
+set candidates {}
+set kept_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} continue
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+  if {[dict exists $clock_cells [$inst getName]]} continue
+  # Port buffers are held by the flow as placed for the port budgets
+  if {[$inst isDoNotTouch]} continue
+  if {[$master isSequential]} {
+    incr kept_registers
+    continue
+  }
+  lappend candidates [list $inst $base $flavor [output_slack $inst]]
+}
+puts "recover: [llength $candidates] candidates, $kept_registers registers left as they are"
+
+set setup_before [worst_setup]
+set hold_before [worst_hold]
+puts [format "recover: before: worst setup %.2f ps, worst hold %.2f ps" $setup_before $hold_before]
+
+# Most slack first. Each swap is timed at once and taken back when the
+# slack through the cell falls under the floor; SLVT cells then try LVT.
+set log [open $reports/recover_swaps.txt w]
+set swapped 0
+set kept 0
+foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+  lassign $candidate inst base flavor slack
+  if {$slack < $floor} {
+    incr kept
+    continue
+  }
+  set old [$inst getMaster]
+  set done 0
+  set targets [expr {$flavor eq "SL" ? {R L} : {R}}]
+  foreach target $targets {
+    set new [$db findMaster ${base}$target]
+    if {$new eq "NULL"} continue
+    $inst swapMaster $new
+    set after [output_slack $inst]
+    if {$after >= $floor} {
+      puts $log [format "%s %s -> %s %.1f %.1f" [$inst getName] [$old getName] [$new getName] $slack $after]
+      set done 1
+      break
+    }
+    $inst swapMaster $old
+  }
+  if {$done} {
+    incr swapped
+  } else {
+    incr kept
+  }
+}
+close $log
+
+set setup_after [worst_setup]
+set hold_after [worst_hold]
+puts "recover: $swapped cells swapped, $kept kept"
+puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps" $setup_after $hold_after]
+
+# A swap must not cost the block's worst setup slack below the floor where
+# it was above, nor any hold slack at all.
+set limit [expr {min($setup_before, $floor)}]
+if {$setup_after < $limit - 0.05 || $hold_after < $hold_before - 0.05} {
+  puts "recover: ERROR worst slack fell: setup $setup_after against $limit, hold $hold_after against $hold_before"
+  exit 1
+}
+
+# Fill again, so that each gap takes the implant of its new neighbours
+remove_fillers
+filler_placement $fill_cells
+source flow/global_connect.tcl
+check_placement -verbose
+
+# The router's check of the new layout, and antennas
+detailed_route -check_only -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $::env(OUT)
+write_def $::env(DEF)
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+    dict set physical [$master getName] 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
+
+# Parasitics of the recovered layout for the hand-off views
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
