@@ -1,0 +1,42 @@
+014: lower placement density, not adopted
+=========================================
+
+The global route leaves 14 tracks of overflow (signoff/pending,
+``global-route-overflow``). On the finished layout the standard cells of
+the band between the macro rows fill 60 to 72% of 20 x 10 um bins between
+x = 160 and 260 um, while its east part (x = 260 to 300 um) stays under
+16%. The overflowing gcell edges sit in that dense part, at x = 175, 224
+and 229 um. The idea was that a lower target density would spread the
+band's cells east and thin out the edges there.
+
+Run: flow from an empty build at commit 6b73ff2 with ``place_density``
+0.64 instead of 0.70 in flow/settings.tcl, ``make route THREADS=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - density 0.70 (6b73ff2)
+     - density 0.64
+   * - Overflow
+     - 14 tracks on 14 edges
+     - 48 tracks (45 edges in the congestion report)
+   * - Congested edges, x 220 to 240 um, y 80 to 120 um
+     - 3
+     - 31
+   * - Congested edges along the south core edge, x 280 to 300 um
+     - 0
+     - 6
+   * - Setup slack, flow, SS
+     - +9.7 ps
+     - +4.8 ps
+   * - Design area
+     - 49,621 um2
+     - 49,688 um2
+
+Lower density did not spread the band east. It drew more of the weight
+store's cells toward the column at x = 224 um, beside the lane 1 macros,
+so the edges there that carried one extra track now carry two, and a new
+group of six edges overflows along the south core edge near x = 291 um. Setup at global route lost 4.9 ps to longer wires.
+
+Decision: ``place_density`` stays at 0.70. The overflow row stays open.
