@@ -107,6 +107,29 @@ def main():
             else:
                 faults.append(line)
 
+    # Slew, capacitance and fanout limits, by section of the violator report
+    section = None
+    counts = {}
+    for line in need("electrical.txt").read_text().splitlines():
+        header = re.match(r"^max (slew|capacitance|fanout)\s*$", line.strip())
+        if header:
+            section = header.group(1)
+        elif "(VIOLATED)" in line:
+            if section is None:
+                faults.append(f"electrical: line outside a section: {line.strip()}")
+                continue
+            counts[section] = counts.get(section, 0) + 1
+    for section, count in counts.items():
+        line = f"max {section}: {count} pins over the limit"
+        # As with slack, the route stage repairs again on real wires
+        if not args.routed:
+            print(f"check_stage: estimate, {line}")
+        elif listed(keys, [f"{args.name}:electrical:{section}/{mode}/{process}"
+                         for mode in MODES for process in CORNERS.values()]):
+            print(f"check_stage: pending, {line}")
+        else:
+            faults.append(line)
+
     # Overflow of the last global route, a track for each unit of congestion
     congestion = args.reports / "congestion.rpt"
     if args.routed and congestion.exists():

@@ -30,6 +30,12 @@ file mkdir $reports
 # floor keeps some 35 ps of sign-off slack on every swapped path.
 set floor 30
 
+# Ceiling on the slew of a swapped cell's output net, in ps: the kit's
+# 320 ps transition limit less 20 ps, since the weaker drive of the slower
+# flavor lengthens the edge and the flow's extraction and sign-off's read
+# slews some 5 ps apart on long nets.
+set slew_ceiling 300
+
 proc worst_setup {} {
   return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
@@ -50,6 +56,26 @@ proc output_slack {inst} {
     }
   }
   return $worst
+}
+
+# Worst slew on the nets that a cell drives, driver and loads, in ps
+proc output_slew {inst} {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach pin [[$iterm getNet] getITerms] {
+      set slew [get_property [sta::db_to_sta_pin $pin] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                  + [sta::max_fanout_violation_count]}]
 }
 
 # Clock network: walk back from every clock pin of a register or macro
@@ -110,13 +136,18 @@ puts "recover: [llength $candidates] candidates, $kept_registers registers left 
 
 set setup_before [worst_setup]
 set hold_before [worst_hold]
-puts [format "recover: before: worst setup %.2f ps, worst hold %.2f ps" $setup_before $hold_before]
+set electrical_before [electrical_violations]
+puts [format "recover: before: worst setup %.2f ps, worst hold %.2f ps, %d slew, capacitance or fanout violations" \
+        $setup_before $hold_before $electrical_before]
 
 # Most slack first. Each swap is timed at once and taken back when the
-# slack through the cell falls under the floor; SLVT cells then try LVT.
+# slack through the cell falls under the floor, or when the slew on its
+# nets rises above the ceiling and above what it was; SLVT cells then try
+# LVT.
 set log [open $reports/recover_swaps.txt w]
 set swapped 0
 set kept 0
+set refused_slew 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   lassign $candidate inst base flavor slack
   if {$slack < $floor} {
@@ -132,6 +163,16 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
     $inst swapMaster $new
     set after [output_slack $inst]
     if {$after >= $floor} {
+      set slew [output_slew $inst]
+      if {$slew > $slew_ceiling} {
+        $inst swapMaster $old
+        set slew_old [output_slew $inst]
+        if {$slew > $slew_old + 0.5} {
+          incr refused_slew
+          continue
+        }
+        $inst swapMaster $new
+      }
       puts $log [format "%s %s -> %s %.1f %.1f" [$inst getName] [$old getName] [$new getName] $slack $after]
       set done 1
       break
@@ -148,14 +189,20 @@ close $log
 
 set setup_after [worst_setup]
 set hold_after [worst_hold]
-puts "recover: $swapped cells swapped, $kept kept"
-puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps" $setup_after $hold_after]
+set electrical_after [electrical_violations]
+puts "recover: $swapped cells swapped, $kept kept, $refused_slew swaps refused for slew"
+puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps, %d slew, capacitance or fanout violations" \
+        $setup_after $hold_after $electrical_after]
 
 # A swap must not cost the block's worst setup slack below the floor where
-# it was above, nor any hold slack at all.
+# it was above, nor any hold slack at all, nor add an electrical violation.
 set limit [expr {min($setup_before, $floor)}]
 if {$setup_after < $limit - 0.05 || $hold_after < $hold_before - 0.05} {
   puts "recover: ERROR worst slack fell: setup $setup_after against $limit, hold $hold_after against $hold_before"
+  exit 1
+}
+if {$electrical_after > $electrical_before} {
+  puts "recover: ERROR electrical violations rose from $electrical_before to $electrical_after"
   exit 1
 }
 
