@@ -1,5 +1,5 @@
-014: lower placement density, not adopted
-=========================================
+014: lower placement density and stronger cell inflation, not adopted
+====================================================================
 
 The global route leaves 14 tracks of overflow (signoff/pending,
 ``global-route-overflow``). On the finished layout the standard cells of
@@ -39,4 +39,14 @@ store's cells toward the column at x = 224 um, beside the lane 1 macros,
 so the edges there that carried one extra track now carry two, and a new
 group of six edges overflows along the south core edge near x = 291 um. Setup at global route lost 4.9 ps to longer wires.
 
-Decision: ``place_density`` stays at 0.70. The overflow row stays open.
+A second run at commit 4a9451b kept the density at 0.70 and let the
+placer swell cells in congested areas harder (``global_placement
+-routability_inflation_ratio_coef 4 -routability_max_inflation_ratio 4``
+instead of 2 and 3), since the placement log shows its routing estimate
+still 16% over capacity in the top 5% of horizontal edges after its last
+round of swelling. The estimate fell only to 15% over (1.159 to 1.148),
+the wire grew from 1,083,270 to 1,118,866 um, the global route overflowed
+by 13 tracks and setup at global route fell from +9.7 to +5.3 ps.
+
+Decision: ``place_density`` stays at 0.70 and the placer keeps its own
+swelling. The overflow row stays open.

@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013-hold-eco,2026-12-21,9a7bd0c,signoff slack on the eco stage of 870863c (slack pass on every item; fails only on the two stale pending rows for hold at FF),28.6,0.0,3.1,14,0,49621,
 012-final-signoff,2026-12-21,870863c,signoff (FAIL: slack, one hold end at -0.29 ps),28.6,0.0,-0.29,14,0,49621,90752
 014-placement-density,2026-12-21,6b73ff2,route (place_density 0.64; not adopted),4.8,,,48,,49688,
+014-placement-density,2026-12-21,4a9451b,route (stronger cell inflation; not adopted),5.3,,,13,,,
