@@ -45,10 +45,11 @@ leakage: $(BUILD)/recover/checked
 	python3 checks/leakage.py $(BUILD)/finish/dcmb.def
 	python3 checks/leakage.py $(BUILD)/recover/dcmb.def
 
-clock-tree: $(BUILD)/cts/dcmb.def
+# On the routed layout that is handed off, with its extracted parasitics
+clock-tree: $(BUILD)/recover/checked
 	@mkdir -p $(CHECKS)/clock_tree
 	for corner in slow fast; do \
-	  DEF=$< SDC=$(FUNC_SDC) CORNER=$$corner $(LAYOUT) checks/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1 \
+	  DEF=$(BUILD)/recover/dcmb.def SPEF=$(BUILD)/recover/dcmb.spef SDC=$(FUNC_SDC) CORNER=$$corner $(LAYOUT) checks/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS)/clock_tree/$$corner.log; exit 1; }; \
 	  grep '^clock_tree' $(CHECKS)/clock_tree/$$corner.log || exit 1; \
 	done
