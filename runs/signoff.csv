@@ -1,14 +1,14 @@
 name,figure,value
 dcmb,bench_carriers_per_us,85.33
-dcmb,cell_area_um2,14751
+dcmb,cell_area_um2,14751.1
 dcmb,core_area_um2,73094.8
 dcmb,die_area_um2,75513.9
 dcmb,excepted_endpoints,8
 dcmb,exceptions,6
-dcmb,hold_slack_ns,-0.00029
+dcmb,hold_slack_ns,0.003115
 dcmb,max_delays_ns,2.196
 dcmb,period_ns,0.732422
-dcmb,power_mw,100.817
+dcmb,power_mw,100.659
 dcmb,setup_slack_ns,0.028618
 dcmb,synth_cells,71057
 dcmb,timed_endpoints,88036

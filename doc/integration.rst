@@ -1,0 +1,137 @@
+GUZHENG-DCMB integration notes
+==============================
+
+These notes are for the chip team that places ``dcmb`` in the demodulator.
+The ports and registers are specified in the GUZHENG-DCMB interface; the
+floorplan, clocking and test structure are in the GUZHENG-DCMB
+specification, Physical plan. Figures below name the run that gave them
+(runs/).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/flow/handoff`` from the
+recovered layout, which is the one signed off: the flow's last stage after
+the hold ECO and the leakage recovery (specification, Physical plan, ECO
+stages). ``make signoff`` ends with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``dcmb.gds``
+     - Layout, merged from the routed DEF with the kit's cell layouts. The
+       16 macros are the kit's abstract macros and carry no layout of
+       their own.
+   * - ``dcmb.lef``
+     - Abstract: outline, pins and the blockages of the used layers
+   * - ``dcmb_slow.lib``, ``dcmb_fast.lib``
+     - Timing models at SS and FF, each written in a session with that
+       corner alone, from the extracted parasitics and an SDC without
+       driving cells (``dcmb_views.sdc``), so that the chip's own drivers
+       are not counted twice
+   * - ``dcmb.v``
+     - Flat netlist without taps, fill and decap
+   * - ``dcmb.spef``
+     - Parasitics of the routed layout, from the flow's extraction
+   * - ``dcmb_func.sdc``, ``dcmb_ports.sdc``
+     - The block's functional constraints as signed off. The port budgets
+       are set against the mean clock arrival at the registers with the
+       sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which a
+       top that reads these files needs on its path.
+   * - ``vt_mix.txt``
+     - Vt mix and typical-corner leakage before and after recovery
+
+Outline, pins and supplies
+--------------------------
+
+The die is 346.14 x 218.16 um with the core 2.16 um inside it. The FFT
+pins are on M4 along the west edge, the demapper pins on M4 along the
+east edge, and the AXI, scan, clock and reset pins on M5 along the south
+edge, west of the lane 1 macro row. Signals use M1 to M7 only, so M8 and
+M9 are free above the block except for its straps.
+
+The supply pins are the block's M8 and M9 straps of VDD and VSS, 2 um wide
+every 10.8 um (VDD from x = 14.4 um, VSS from x = 10.8 um on M9). The
+chip's grid is expected to meet them along their length. The static drop
+that sign-off reports assumes each M9 strap fed every 50 um, on five rows
+from y = 9 um, which stands for a bump pitch of about 50 um for each rail.
+A coarser feed than that needs the drop to be checked again at the top.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 732.422 ps and ``axi_clk`` at twice that, divided from the
+same source outside the block with rising edges aligned. Paths between the
+two are timed as synchronous, so the top must deliver both clocks with
+their edges aligned at the block's pins within the uncertainty of the
+constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
+``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
+parasitics (``make clock-tree``, run 015), the late arrival at the
+register and macro clock pins is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sinks
+     - Insertion, min / mean / max
+     - Skew
+   * - ``clk``, SS
+     - 20,632
+     - 310.3 / 323.4 / 373.0 ps
+     - 62.7 ps
+   * - ``clk``, FF
+     - 20,632
+     - 189.9 / 201.1 / 231.3 ps
+     - 41.4 ps
+   * - ``axi_clk``, SS
+     - 96
+     - 368.6 / 369.2 / 370.1 ps
+     - 1.5 ps
+   * - ``axi_clk``, FF
+     - 96
+     - 206.4 / 207.1 / 207.9 ps
+     - 1.5 ps
+
+``axi_clk`` has 16 buffers ahead of its tree so that its registers meet
+``clk``'s mean arrival. The top balances the two clocks at the pins, not
+inside the block.
+
+Both resets are asynchronous at the pins, active low, and synchronized
+inside on their own clock. Each must be held low for at least 8 cycles of
+its own clock (GUZHENG-DCMB interface, Ports).
+
+Test
+----
+
+Full scan with 16 chains, stitched by location. Chains 0 to 14 hold the
+``clk`` flops, about 1,375 each, and chain 15 the 96 flops of the AXI front
+end on ``axi_clk``. Shift runs with ``scan_en`` high and every clock at
+5 ns. The chains invert, since the kit's scan flop has only an inverted
+output. The chain ends are timed at half a cycle of their chain's clock,
+so the scan pins need no more than that from the top. The chain order of
+each build is written to ``build/flow/place/scan_chains.txt``.
+
+Vt mix and leakage
+------------------
+
+The product mix is SLVT at most 32% and RVT at least 35% of the standard
+cells, taps, fill and decap excluded. ``vt_mix.txt`` gives the mix and the
+typical-corner leakage of the finished layout and of the recovered one.
+
+Known limits
+------------
+
+- The macros have a typical view only. Timing derates their cells by 10%
+  either way at SS and FF, and power, IR drop and leakage rest on that
+  typical view, so those figures are estimates.
+- The timing models are written by the layout tool from the block's own
+  constraints. The block's worst hold slack at FF is 3.1 ps, from
+  ``scan_in[2]`` to a scan input, and its worst output hold 44.8 ps
+  (run 015). A top that drives ``scan_in`` with less than the minimum
+  input delay of the constraints, or delivers the clocks with more skew
+  between the pins than the 10 ps of hold uncertainty, should time the
+  block flat with the SPEF rather than trust the models for hold.
