@@ -1,5 +1,5 @@
-014: lower placement density and stronger cell inflation, not adopted
-====================================================================
+014: three placement changes against the overflow, none adopted
+===============================================================
 
 The global route leaves 14 tracks of overflow (signoff/pending,
 ``global-route-overflow``). On the finished layout the standard cells of
@@ -48,5 +48,24 @@ round of swelling. The estimate fell only to 15% over (1.159 to 1.148),
 the wire grew from 1,083,270 to 1,118,866 um, the global route overflowed
 by 13 tracks and setup at global route fell from +9.7 to +5.3 ps.
 
-Decision: ``place_density`` stays at 0.70 and the placer keeps its own
-swelling. The overflow row stays open.
+A third run at commit 6776a24 aimed at the overflowing edges themselves.
+Run 015's congestion report puts 13 of its 14 edges in the band: seven at
+x = 223 to 225 um and three at x = 229 um, at the top and bottom edges of
+the band where the second pin channels meet it, and three at x = 175.6 um
+in its middle. Two partial placement blockages at 50% density,
+x 216 to 236 um over the band's height and x 168 to 184 um, y 104 to
+124 um, guided global placement and were removed before legal placement
+(the taps under them are fixed, and the placement check failed on them
+while the blockages stood).
+
+The overflow fell to 6 tracks, but it moved to the west side of the same
+channels (four edges at x = 205 um, one at x = 208 um) and to x = 240 and
+291 um. Setup at global route fell from +9.7 to +3.9 ps, and hold at FF
+missed by 0.4 ps at ``waddr_in[3]`` of lane 0's high buffer macro, so the
+route stage failed its check.
+
+Decision: ``place_density`` stays at 0.70, the placer keeps its own
+swelling and no blockage is added. The overflow row stays open: the
+band's horizontal capacity at the feet of the pin channels is short by a
+track or two whatever the placement, and the detailed router, with the
+real tracks, leaves no violation.
