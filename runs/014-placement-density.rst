@@ -59,7 +59,7 @@ x 216 to 236 um over the band's height and x 168 to 184 um, y 104 to
 while the blockages stood).
 
 The overflow fell to 6 tracks, but it moved to the west side of the same
-channels (four edges at x = 205 um, one at x = 208 um) and to x = 240 and
+channels (three edges at x = 205 um, one at x = 208 um) and to x = 240 and
 291 um. Setup at global route fell from +9.7 to +3.9 ps, and hold at FF
 missed by 0.4 ps at ``waddr_in[3]`` of lane 0's high buffer macro, so the
 route stage failed its check.
