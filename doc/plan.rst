@@ -341,6 +341,8 @@ Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and
 
 ECO stages. After fill, two scripted stages change the routed database and nothing else. The hold ECO puts a delay buffer in front of each macro pin that sign-off found short of hold. The leakage recovery then moves combinational and tie cells from SLVT and LVT to RVT, or SLVT cells to LVT where RVT is too slow, wherever the setup slack through the cell stays at 30 ps or more on the flow's extraction and the slew on the cell's nets stays at 300 ps or less (20 ps inside the kit's 320 ps limit), and fills the gaps again. The flavors of a cell share its outline, pins and wiring and differ only in the implant layers, so the recovery changes no wire. The clock network, the registers and the port buffers keep their flavors, so the tree's skew and the registers' hold needs stay as built. The recovered layout is the one signed off and handed over, and sign-off holds it to the finished layout (cells, places, clock tree, pins and outline).
 
+Stage checks. Every layout stage ends with a check of its reports (flow/check_stage.py) that stops the flow on a constraint that matches nothing, an unconstrained endpoint not listed with its reason in the flow's timing gaps, an illegal macro, an unconnected supply or an unrouted net. On a routed stage it also stops on negative slack at either corner, on a slew, capacitance or fanout violation, on global-route overflow and on a router violation, unless signoff/pending lists the item with its figure. Before routing, slack and electrical figures rest on estimated wires and are printed, not judged.
+
 Budgets
 -------
 
