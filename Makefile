@@ -106,7 +106,7 @@ route: $(BUILD)/route/checked
 
 # Fill, final database, DEF, netlist, parasitics and GDS
 $(BUILD)/finish/inputs.sha: $(BUILD)/route/checked FORCE
-	$(call hash_inputs,$(BUILD)/route/dcmb.odb flow/finish.tcl flow/gds.py flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/route/dcmb.odb flow/finish.tcl flow/gds.py flow/corners.tcl flow/logic_netlist.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/finish/dcmb.odb: $(BUILD)/finish/inputs.sha
 	IN=$(BUILD)/route/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef \
@@ -128,7 +128,7 @@ ECO_PINS := flow/eco_hold_pins.txt
 ECO_PARASITICS ?=
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/finish/checked FORCE
-	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/logic_netlist.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/eco/dcmb.odb: $(BUILD)/eco/inputs.sha
 	STEP=edit CORNER=fast IN=$(BUILD)/finish/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v \
@@ -149,7 +149,7 @@ eco: $(BUILD)/eco/checked
 # and the scan paths keep the speed that the stage check asks of them. The
 # stage's reports and check are those of the ECO.
 $(BUILD)/recover/inputs.sha: $(BUILD)/eco/checked FORCE
-	$(call hash_inputs,$(BUILD)/eco/dcmb.odb flow/recover.tcl flow/eco.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES),SDC=$(FLOW_SDC))
+	$(call hash_inputs,$(BUILD)/eco/dcmb.odb flow/recover.tcl flow/eco.tcl flow/corners.tcl flow/logic_netlist.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES),SDC=$(FLOW_SDC))
 
 $(BUILD)/recover/dcmb.odb: $(BUILD)/recover/inputs.sha
 	IN=$(BUILD)/eco/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef SDC=$(FLOW_SDC) \

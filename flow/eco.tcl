@@ -1,6 +1,7 @@
 # Hold ECO on the finished database, with a delay buffer in front of each listed pin
 
 source flow/corners.tcl
+source flow/logic_netlist.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -110,14 +111,7 @@ check_antennas -report_file $reports/antenna.rpt
 write_db $::env(OUT)
 write_def $::env(DEF)
 
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
+write_logic_netlist $::env(NETLIST)
 
 # Slack at the listed pins on the flow's extraction of the new wiring
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

@@ -1,6 +1,7 @@
 # Fill, supplies, final database, DEF, netlist and parasitics
 
 source flow/corners.tcl
+source flow/logic_netlist.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -22,14 +23,7 @@ detailed_route -check_only -output_drc $::env(REPORTS)/drc.rpt
 check_antennas -report_file $::env(REPORTS)/antenna.rpt
 
 # Netlist without taps, fill and decap
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
+write_logic_netlist $::env(NETLIST)
 
 # Parasitics, extracted after the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

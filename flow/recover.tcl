@@ -12,6 +12,7 @@
 # Slack comes from the flow's extraction at both corners.
 
 source flow/corners.tcl
+source flow/logic_netlist.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -218,14 +219,7 @@ check_antennas -report_file $reports/antenna.rpt
 
 write_db $::env(OUT)
 write_def $::env(DEF)
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
+write_logic_netlist $::env(NETLIST)
 
 # Parasitics of the recovered layout for the hand-off views
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -1,0 +1,13 @@
+# Verilog netlist of the open layout without taps, fill and decap, which
+# carry no logic: write_logic_netlist PATH. The finish, hold ECO and leakage
+# recovery stages write their netlists with it.
+proc write_logic_netlist {path} {
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+      dict set physical [$master getName] 1
+    }
+  }
+  write_verilog -remove_cells [dict keys $physical] $path
+}
