@@ -169,3 +169,8 @@ utilization 63.2%, and:
 
 The global route's overflow of 14 tracks stays open (signoff/pending); the
 detailed router left no violation.
+
+At commit 40c7a1a the three last stages write their netlists through one
+shared procedure. Rebuilt from the route stage of this build, the finish,
+ECO and recovered DEFs and netlists were byte-identical to those signed
+off here, so the figures above stand for that commit too.
