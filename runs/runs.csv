@@ -14,5 +14,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012-final-signoff,2026-12-21,870863c,signoff (FAIL: slack, one hold end at -0.29 ps),28.6,0.0,-0.29,14,0,49621,90752
 014-placement-density,2026-12-21,6b73ff2,route (place_density 0.64; not adopted),4.8,,,48,,49688,
 014-placement-density,2026-12-21,4a9451b,route (stronger cell inflation; not adopted),5.3,,,13,,,
+015-recovered-signoff,2026-12-21,6b73ff2,signoff on the recover stage (FAIL: electrical, one slew 324.6 ps at SS),28.6,0.0,3.1,14,0,49621,90753
 015-recovered-signoff,2026-12-21,a2e24fe,signoff on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
 014-placement-density,2026-12-21,6776a24,route (density screens in the band; not adopted; hold -0.4 ps at FF),3.9,,-0.4,6,,,
