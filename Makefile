@@ -177,6 +177,7 @@ handoff: $(BUILD)/recover/checked
 	  IN=$(HANDOFF_STAGE)/dcmb.odb SPEF=$(HANDOFF_STAGE)/dcmb.spef SDC=$(HANDOFF)/dcmb_views.sdc CORNER=$$corner \
 	    OUT=$(HANDOFF) $(LAYOUT) flow/views.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
 	done
+	python3 checks/views.py $(HANDOFF)/dcmb_slow.lib $(HANDOFF)/dcmb_fast.lib > $(HANDOFF)/views.txt; status=$$?; cat $(HANDOFF)/views.txt; exit $$status
 	cp $(HANDOFF_STAGE)/dcmb.gds $(HANDOFF_STAGE)/dcmb.v $(HANDOFF_STAGE)/dcmb.spef $(HANDOFF)/
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
 	{ echo "before recovery (finish stage)"; \

@@ -61,6 +61,7 @@ check-selftest: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
 	python3 checks/utilization.py --selftest
 	python3 checks/leakage.py --selftest
 	python3 checks/scan_chains.py --selftest
+	python3 checks/views.py --selftest
 	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $< > $(CHECKS)/scan/crossed.v
 	! cmp -s $< $(CHECKS)/scan/crossed.v
 	! $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/crossed.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1

@@ -31,7 +31,10 @@ stages). ``make signoff`` ends with it.
      - Timing models at SS and FF, each written in a session with that
        corner alone, from the extracted parasitics and an SDC without
        driving cells (``dcmb_views.sdc``), so that the chip's own drivers
-       are not counted twice
+       are not counted twice. ``checks/views.py`` then requires the same
+       arcs in both and the fast delays and minimum periods below 0.8 of
+       the slow ones (``views.txt``), because a fast view written with
+       both corners loaded carries the slow minimum periods
    * - ``dcmb.v``
      - Flat netlist without taps, fill and decap
    * - ``dcmb.spef``
@@ -41,6 +44,8 @@ stages). ``make signoff`` ends with it.
        are set against the mean clock arrival at the registers with the
        sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which a
        top that reads these files needs on its path.
+   * - ``views.txt``
+     - The comparison of the two timing models
    * - ``vt_mix.txt``
      - Vt mix and typical-corner leakage before and after recovery
 
@@ -131,7 +136,14 @@ Known limits
 - The timing models are written by the layout tool from the block's own
   constraints. The block's worst hold slack at FF is 3.1 ps, from
   ``scan_in[2]`` to a scan input, and its worst output hold 44.8 ps
-  (run 015). A top that drives ``scan_in`` with less than the minimum
-  input delay of the constraints, or delivers the clocks with more skew
-  between the pins than the 10 ps of hold uncertainty, should time the
-  block flat with the SPEF rather than trust the models for hold.
+  (run 015). Between its own registers and macros the worst hold slack
+  at FF is 7.7 ps (a lane 0 buffer macro's data input), and 18 such
+  endpoints of about 44,000 lie under 10 ps, so a few picoseconds remain
+  for hold that flat timing at the top reads worse than the block alone.
+  In the models the smallest clock-to-output is 386.4 ps at SS and
+  234.8 ps at FF, and the minimum period of ``clk`` is 708.1 ps and
+  466.8 ps (run 015). A top that drives ``scan_in`` with less than the
+  minimum input delay of the constraints, or delivers the clocks with
+  more skew between the pins than the 10 ps of hold uncertainty, should
+  time the block flat with the SPEF rather than trust the models for
+  hold.
