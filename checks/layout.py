@@ -1,9 +1,11 @@
-"""LEF, DEF and flat netlist readers shared by the layout checks."""
+"""LEF, DEF and flat netlist readers and the self-test runner shared by the project checks."""
 
 import gzip
 import json
 import os
 import re
+import subprocess
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,6 +30,15 @@ def scratch_folder():
     folder = ROOT / "build" / "checks" / "selftest"
     folder.mkdir(parents=True, exist_ok=True)
     return folder
+
+
+def selftest_case(title, arguments, code, word):
+    """Run a check with its arguments; true when it exits with code and prints word."""
+    run = subprocess.run([sys.executable, *map(str, arguments)], capture_output=True, text=True)
+    good = run.returncode == code and word in run.stdout
+    first = run.stdout.splitlines()[0] if run.stdout else run.stderr.strip()
+    print(f"selftest {title}: exit {run.returncode} {'ok' if good else 'WRONG'}: {first}")
+    return good
 
 
 def default_lefs():

@@ -6,13 +6,12 @@ import bisect
 import json
 import os
 import re
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
 from layout import (CELL_SUFFIX, FLAVOR, ROOT, InputError, default_lefs, open_text, read_def, read_lefs,
-                    read_netlist, scratch_folder)
+                    read_netlist, scratch_folder, selftest_case)
 
 UNITS_W = {"1pW": 1e-12, "10pW": 1e-11, "100pW": 1e-10, "1nW": 1e-9, "10nW": 1e-8, "100nW": 1e-7,
            "1uW": 1e-6, "10uW": 1e-5, "100uW": 1e-4, "1mW": 1e-3, "1W": 1.0}
@@ -180,13 +179,9 @@ def selftest():
             ("cell without Liberty", "short.lib", 2, "NOR2x1_ASAP7_75t_L (5)"),
         ]
         for title, library, code, word in cases:
-            run = subprocess.run([sys.executable, __file__, str(folder / "design.def"), "--lef", str(folder / "cells.lef"),
-                                  "--lib", str(folder / library), "--lib", str(folder / "ram.lib")],
-                                 capture_output=True, text=True)
-            good = run.returncode == code and word in run.stdout
-            failures += not good
-            print(f"selftest {title}: exit {run.returncode} {'ok' if good else 'WRONG'}: "
-                  f"{run.stdout.splitlines()[0] if run.stdout else run.stderr.strip()}")
+            arguments = [__file__, folder / "design.def", "--lef", folder / "cells.lef",
+                         "--lib", folder / library, "--lib", folder / "ram.lib"]
+            failures += not selftest_case(title, arguments, code, word)
     print(f"leakage selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 

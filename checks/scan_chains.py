@@ -3,13 +3,12 @@
 
 import argparse
 import re
-import subprocess
 import sys
 import tempfile
 from collections import defaultdict
 from pathlib import Path
 
-from layout import InputError, read_netlist, scratch_folder
+from layout import InputError, read_netlist, scratch_folder, selftest_case
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF([HL])x")
@@ -174,12 +173,8 @@ def selftest():
         for title, text, code, word in cases:
             path = Path(folder) / "netlist.v"
             path.write_text(text)
-            run = subprocess.run([sys.executable, __file__, str(path), "--chains", "2", "--out", str(Path(folder) / "chains.txt")],
-                                 capture_output=True, text=True)
-            good = run.returncode == code and word in run.stdout
-            failures += not good
-            print(f"selftest {title}: exit {run.returncode} {'ok' if good else 'WRONG'}: "
-                  f"{run.stdout.splitlines()[0] if run.stdout else run.stderr.strip()}")
+            failures += not selftest_case(title, [__file__, path, "--chains", "2", "--out", Path(folder) / "chains.txt"],
+                                          code, word)
     print(f"scan_chains selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 

@@ -2,12 +2,11 @@
 """Cell and macro area of a DEF over its core area, with a bar on the utilization."""
 
 import argparse
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-from layout import InputError, default_lefs, read_def, read_lefs, scratch_folder
+from layout import InputError, default_lefs, read_def, read_lefs, scratch_folder, selftest_case
 
 
 def areas(design, masters, sites):
@@ -114,12 +113,7 @@ def selftest():
             ("count that does not match", cut, ["--max", "66"], 2, "COMPONENTS declares 252"),
         ]
         for title, path, options, code, word in cases:
-            run = subprocess.run([sys.executable, __file__, str(path), "--lef", str(lef_path), *options],
-                                 capture_output=True, text=True)
-            good_run = run.returncode == code and word in run.stdout
-            failures += not good_run
-            print(f"selftest {title}: exit {run.returncode} {'ok' if good_run else 'WRONG'}: "
-                  f"{run.stdout.splitlines()[0] if run.stdout else run.stderr.strip()}")
+            failures += not selftest_case(title, [__file__, path, "--lef", lef_path, *options], code, word)
     print(f"utilization selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 

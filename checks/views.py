@@ -3,12 +3,11 @@
 
 import argparse
 import re
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-from layout import InputError, open_text, scratch_folder
+from layout import InputError, open_text, scratch_folder, selftest_case
 
 TOKEN = re.compile(r'\s*(?:("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))')
 DELAY_TABLES = ("cell_rise", "cell_fall")
@@ -211,12 +210,7 @@ def selftest():
         (folder / "slow.lib").write_text(library("s", 1.0))
         for title, text, code, word in cases:
             (folder / "fast.lib").write_text(text)
-            run = subprocess.run([sys.executable, __file__, str(folder / "slow.lib"), str(folder / "fast.lib")],
-                                 capture_output=True, text=True)
-            good = run.returncode == code and word in run.stdout
-            failures += not good
-            first = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else run.stderr.strip()
-            print(f"selftest {title}: exit {run.returncode} {'ok' if good else 'WRONG'}: {first}")
+            failures += not selftest_case(title, [__file__, folder / "slow.lib", folder / "fast.lib"], code, word)
     print(f"views selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 

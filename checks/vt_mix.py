@@ -2,12 +2,12 @@
 """Vt mix of the standard cells of a DEF or flat netlist against the product mix."""
 
 import argparse
-import subprocess
 import sys
 import tempfile
 from pathlib import Path
 
-from layout import CELL_SUFFIX, FLAVOR, InputError, default_lefs, read_def, read_lefs, read_netlist, scratch_folder
+from layout import (CELL_SUFFIX, FLAVOR, InputError, default_lefs, read_def, read_lefs, read_netlist, scratch_folder,
+                    selftest_case)
 
 # Product mix of the specification (Budgets)
 SLVT_MAX_PCT = 32.0
@@ -115,11 +115,7 @@ def selftest():
         cases.append(("missing file", Path(folder) / "absent.def", [], 2, "no such file"))
         failures = 0
         for title, path, options, code, word in cases:
-            run = subprocess.run([sys.executable, __file__, str(path), "--lef", str(lef_path), *options],
-                                 capture_output=True, text=True)
-            good = run.returncode == code and word in run.stdout
-            failures += not good
-            print(f"selftest {title}: exit {run.returncode} {'ok' if good else 'WRONG'}: {run.stdout.splitlines()[0] if run.stdout else run.stderr.strip()}")
+            failures += not selftest_case(title, [__file__, path, "--lef", lef_path, *options], code, word)
     print(f"vt_mix selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 
