@@ -180,13 +180,7 @@ handoff: $(BUILD)/recover/checked
 	python3 checks/views.py $(HANDOFF)/dcmb_slow.lib $(HANDOFF)/dcmb_fast.lib > $(HANDOFF)/views.txt; status=$$?; cat $(HANDOFF)/views.txt; exit $$status
 	cp $(HANDOFF_STAGE)/dcmb.gds $(HANDOFF_STAGE)/dcmb.v $(HANDOFF_STAGE)/dcmb.spef $(HANDOFF)/
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
-	{ echo "before recovery (finish stage)"; \
-	  python3 checks/vt_mix.py $(BUILD)/finish/dcmb.def --report-only; \
-	  python3 checks/leakage.py $(BUILD)/finish/dcmb.def; \
-	  echo "after recovery (recover stage, handed off)"; \
-	  python3 checks/vt_mix.py $(HANDOFF_STAGE)/dcmb.def; \
-	  python3 checks/leakage.py $(HANDOFF_STAGE)/dcmb.def; } > $(HANDOFF)/vt_mix.txt
-	cat $(HANDOFF)/vt_mix.txt
+	$(MAKE) -s --no-print-directory vt-mix leakage > $(HANDOFF)/vt_mix.txt; status=$$?; cat $(HANDOFF)/vt_mix.txt; exit $$status
 	ls -l $(HANDOFF)
 
 # Checks of the placed design

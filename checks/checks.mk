@@ -38,11 +38,15 @@ utilization: $(BUILD)/floorplan/dcmb.odb $(BUILD)/place/dcmb.odb
 # Vt mix and typical leakage of the recovered layout, judged against the
 # product mix, with the finished layout's figures before recovery
 vt-mix: $(BUILD)/recover/checked
+	@echo "vt mix before recovery (finish stage)"
 	python3 checks/vt_mix.py $(BUILD)/finish/dcmb.def --report-only
+	@echo "vt mix after recovery (recover stage, handed off)"
 	python3 checks/vt_mix.py $(BUILD)/recover/dcmb.def
 
 leakage: $(BUILD)/recover/checked
+	@echo "leakage before recovery (finish stage)"
 	python3 checks/leakage.py $(BUILD)/finish/dcmb.def
+	@echo "leakage after recovery (recover stage, handed off)"
 	python3 checks/leakage.py $(BUILD)/recover/dcmb.def
 
 # On the routed layout that is handed off, with its extracted parasitics
