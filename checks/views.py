@@ -149,12 +149,15 @@ def compare(slow_path, fast_path, max_ratio):
         problems.append(f"{len(only_fast)} arcs only in the fast view, first {only_fast[0]}")
 
     ratios = []
+    skipped = 0
     for key in sorted(set(slow) & set(fast)):
         if set(slow[key]) != set(fast[key]):
             problems.append(f"arc {key} has tables {sorted(slow[key])} and {sorted(fast[key])}")
             continue
         for table, slow_value in slow[key].items():
+            # No ratio for a table that starts at zero or below
             if slow_value <= 0:
+                skipped += 1
                 continue
             ratios.append((fast[key][table] / slow_value, key, table))
     if not ratios:
@@ -171,7 +174,7 @@ def compare(slow_path, fast_path, max_ratio):
 
     worst = max(ratios)[0] if ratios else float("nan")
     verdict = "FAIL" if problems else "PASS"
-    print(f"views arcs={len(slow)} tables={len(ratios)} worst_fast_to_slow={worst:.3f} "
+    print(f"views arcs={len(slow)} tables={len(ratios)} not_compared={skipped} worst_fast_to_slow={worst:.3f} "
           f"bar={max_ratio} {verdict}")
     print(f"views clock_to_output_min slow={output_minimum(slow):.1f} fast={output_minimum(fast):.1f}")
     for problem in problems:
