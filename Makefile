@@ -84,7 +84,7 @@ $(BUILD)/cts/dcmb.odb: $(BUILD)/cts/inputs.sha
 
 # The stage's check keeps its own mark, so that a failed check fails again
 # on the next call and stops the stages behind it.
-$(BUILD)/cts/checked: $(BUILD)/cts/dcmb.odb
+$(BUILD)/cts/checked: $(BUILD)/cts/dcmb.odb signoff/pending
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt
 	touch $@
 
@@ -92,13 +92,13 @@ cts: $(BUILD)/cts/checked
 
 # Global and detailed routing
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/checked FORCE
-	$(call hash_inputs,$(BUILD)/cts/dcmb.odb flow/route.tcl flow/global_route.tcl flow/corners.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/cts/dcmb.odb flow/route.tcl flow/global_route.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl signoff/pending $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/route/dcmb.odb: $(BUILD)/route/inputs.sha
 	IN=$(BUILD)/cts/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def SDC=$(FLOW_SDC) REPORTS=$(@D)/reports \
 	  $(LAYOUT) flow/route.tcl > $(@D)/log.txt 2>&1
 
-$(BUILD)/route/checked: $(BUILD)/route/dcmb.odb
+$(BUILD)/route/checked: $(BUILD)/route/dcmb.odb signoff/pending
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
 	touch $@
 
@@ -106,13 +106,13 @@ route: $(BUILD)/route/checked
 
 # Fill, final database, DEF, netlist, parasitics and GDS
 $(BUILD)/finish/inputs.sha: $(BUILD)/route/checked FORCE
-	$(call hash_inputs,$(BUILD)/route/dcmb.odb flow/finish.tcl flow/gds.py flow/corners.tcl flow/logic_netlist.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/route/dcmb.odb flow/finish.tcl flow/gds.py flow/corners.tcl flow/logic_netlist.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/finish/dcmb.odb: $(BUILD)/finish/inputs.sha
 	IN=$(BUILD)/route/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v SPEF=$(@D)/dcmb.spef \
 	  SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/finish.tcl > $(@D)/log.txt 2>&1
 
-$(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb
+$(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb signoff/pending
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
@@ -128,7 +128,7 @@ ECO_PINS := flow/eco_hold_pins.txt
 ECO_PARASITICS ?=
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/finish/checked FORCE
-	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/logic_netlist.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/finish/dcmb.odb $(ECO_PINS) $(ECO_PARASITICS) flow/eco.tcl flow/corners.tcl flow/logic_netlist.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/eco/dcmb.odb: $(BUILD)/eco/inputs.sha
 	STEP=edit CORNER=fast IN=$(BUILD)/finish/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def NETLIST=$(@D)/dcmb.v \
@@ -136,7 +136,7 @@ $(BUILD)/eco/dcmb.odb: $(BUILD)/eco/inputs.sha
 	  $(LAYOUT) flow/eco.tcl > $(@D)/log.txt 2>&1
 	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
 
-$(BUILD)/eco/checked: $(BUILD)/eco/dcmb.odb
+$(BUILD)/eco/checked: $(BUILD)/eco/dcmb.odb signoff/pending
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
@@ -157,7 +157,7 @@ $(BUILD)/recover/dcmb.odb: $(BUILD)/recover/inputs.sha
 	@grep '^recover:' $(@D)/log.txt
 	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
 
-$(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb
+$(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb signoff/pending
 	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
@@ -207,6 +207,8 @@ ci:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) place
 	$(MAKE) check
+	$(MAKE) scan
+	$(MAKE) check-selftest
 	$(MAKE) early
 	$(MAKE) route
 	$(MAKE) eqcheck
