@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (no M2 rails; not adopted),16.4,0.0,-5.6,14,0,49660,
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (padding of cells with seven inputs or more; not adopted),9.3,0.0,9.1,11,0,49656,
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (both; not adopted),-1.4,-2.7,4.6,16,0,49701,
+017-release-signoff,2026-12-21,231910e,signoff --release on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
