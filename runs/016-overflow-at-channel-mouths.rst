@@ -116,19 +116,62 @@ run 015's settings but one:
   mouth of the north row's second channel (x = 223.4 to 224.6 um,
   y = 128.8 to 131.7 um).
 
+Three more runs kept cells out of aprons in front of the six channel
+mouths during global placement (the channel's width and 2 um on either
+side, from the row's edge into the band; the aprons are removed before
+legal placement because of the fixed taps under them), to leave the
+turning wires room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Apron
+     - Overflow after repair
+     - Setup, SS
+     - Hold, FF
+   * - 4 um deep, no cells
+     - 32 tracks
+     - +3.7 ps
+     - +3.2 ps
+   * - 8 um deep, no cells
+     - 29 tracks
+     - +12.1 ps
+     - +5.9 ps
+   * - 8 um deep, at most 50% cells
+     - 12 tracks
+     - +14.0 ps
+     - +7.2 ps
+
+With the 4 um apron, 17 of the 32 edges lie in one column at
+x = 224.0 to 224.6 um over the band's whole height. That column, like
+x = 175.6 and 229.7 um of run 015's edges, holds a pair of the grid's M5
+straps (x = 3.24 + 5.4k um), and the via stacks that join the M2 rails to
+them put an M4 landing pad of 0.12 x 0.046 um at every row boundary,
+which takes about two of the five or six M4 tracks that cross a row there.
+Taking the via stacks away under every second strap pair east of the lane
+region (x > 86 um) on run 015's clock-tree database brought the first
+global route from 10 to 6 tracks. The rest lay on the remaining columns
+(x = 175.6 um), at a macro corner and in the die margin under the south
+row, which the router uses as a bypass along the band. This was a probe
+of the cause, not a grid change: the rails' share of the IR drop would
+rise, and it was not measured.
+
 Decision
 --------
 
-Nothing is adopted. Fourteen percent more M2 leaves the count as it was,
-and easing M4 by a tenth still leaves the mouth of the north row's second
-channel over; the overflow is held at the mouths and walls of the pin channels,
-where the macro pins and the store's read multiplexers meet, not by a
-shortage over the band. Padding trades 3 tracks for 13 ps of setup, and
-taking the rails away costs 5.6 ps of hold at FF (its effect on IR drop
-was not measured). The row stays open with this diagnosis. The one
-lever not tried is the store's arrangement, where the word registers of
-three macros spread along the band meet in one multiplexer for each
-column. Whether another arrangement would cross the band with fewer wires
-was not worked out. It would be an RTL change after the freeze and would
-reopen every result behind it, for one track on each of 14 edges that
-detailed routing clears; it is not made.
+Nothing is adopted. Fourteen percent more M2 leaves the count as it
+was, aprons at the mouths make it larger, thinning the grid's via columns
+moves the last edges to the columns left, and cutting M4 by 5% instead of
+15% still leaves the mouth of the north row's second channel over.
+Padding trades 3 tracks for 13 ps of setup, and taking the rails away
+costs 5.6 ps of hold at FF (its effect on IR drop was not measured). The
+last tracks fall where the band's busiest crossings meet its weakest
+edges: the grid's via columns, the gcells at the macros' pin walls and
+the die margin. The row stays open with this diagnosis.
+
+The one lever not tried is the store's arrangement, where the word
+registers of three macros spread along the band meet in one multiplexer
+for each column. Whether another arrangement would cross the band with
+fewer wires was not worked out. It would be an RTL change after the
+freeze and would reopen every result behind it, for one track on each of
+14 edges that detailed routing clears, so it is not made.

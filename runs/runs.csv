@@ -21,3 +21,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (padding of cells with seven inputs or more; not adopted),9.3,0.0,9.1,11,0,49656,
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (both; not adopted),-1.4,-2.7,4.6,16,0,49701,
 017-release-signoff,2026-12-21,231910e,signoff --release on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
+016-overflow-at-channel-mouths,2026-12-21,0255d95,route (no cells in 4 um aprons at the channel mouths; not adopted),3.7,0.0,3.2,32,0,49838,
+016-overflow-at-channel-mouths,2026-12-21,0255d95,route (no cells in 8 um aprons; not adopted),12.1,0.0,5.9,29,0,49796,
+016-overflow-at-channel-mouths,2026-12-21,0255d95,route (at most 50% cells in 8 um aprons; not adopted),14.0,0.0,7.2,12,0,49785,
