@@ -25,9 +25,12 @@ $(CHECKS)/scan/dcmb.v: $(BUILD)/place/dcmb.odb
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/place/dcmb.def OUT=$@ $(LAYOUT) checks/write_netlist.tcl > $(@D)/netlist.log 2>&1
 
-scan: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
-	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $(CHECKS)/scan/chains.txt
-	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $< $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
+# Chain lengths and polarities, traced and held to the flow's listing
+$(CHECKS)/scan/chains.txt: $(CHECKS)/scan/dcmb.v $(BUILD)/place/scan_chains.txt
+	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $@
+
+scan: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
+	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/dcmb.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/scan/log.txt
 
 # Starting utilization of the floorplan, and the figures of the placed design
@@ -60,7 +63,9 @@ clock-tree: $(BUILD)/recover/checked
 
 # Each check seen to fail: generated inputs, a netlist with two scan inputs
 # crossed, and RTL whose AXI reset no longer clears busy
-check-selftest: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
+# The failures looked for are the benches' result lines, so that a bench
+# stopped by a missing file does not count as the expected failure.
+check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	python3 checks/vt_mix.py --selftest
 	python3 checks/utilization.py --selftest
 	python3 checks/leakage.py --selftest
@@ -69,10 +74,10 @@ check-selftest: $(CHECKS)/scan/dcmb.v $(CELL_MODELS)
 	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $< > $(CHECKS)/scan/crossed.v
 	! cmp -s $< $(CHECKS)/scan/crossed.v
 	! $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/crossed.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
-	grep ' FAIL$$' $(CHECKS)/scan/crossed.log
+	grep '^scan_shift chains=.* mismatches=[1-9][0-9]* FAIL$$' $(CHECKS)/scan/crossed.log
 	rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad/rtl
 	cp $(RTL) $(CHECKS)/xprop_bad/rtl/
 	sed -i "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}" $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
 	! cmp -s rtl/dcmb_axi.sv $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
 	! $(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop_bad/log.txt 2>&1
-	grep ' FAIL$$' $(CHECKS)/xprop_bad/log.txt
+	grep '^xprop edges_checked=.* unknown=[1-9][0-9]* FAIL$$' $(CHECKS)/xprop_bad/log.txt
