@@ -24,3 +24,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-overflow-at-channel-mouths,2026-12-21,0255d95,route (no cells in 4 um aprons at the channel mouths; not adopted),3.7,0.0,3.2,32,0,49838,
 016-overflow-at-channel-mouths,2026-12-21,0255d95,route (no cells in 8 um aprons; not adopted),12.1,0.0,5.9,29,0,49796,
 016-overflow-at-channel-mouths,2026-12-21,0255d95,route (at most 50% cells in 8 um aprons; not adopted),14.0,0.0,7.2,12,0,49785,
+016-overflow-at-channel-mouths,2026-12-21,ed96c3a,global route only on run 015's clock-tree database (200 rerouting rounds; not adopted),,,,10,,,
+016-overflow-at-channel-mouths,2026-12-21,ed96c3a,global route only on run 015's clock-tree database (M4 cut by 5% instead of 15%; not adopted),,,,2,,,
+016-overflow-at-channel-mouths,2026-12-21,0255d95,global route only on run 015's clock-tree database (no rail via stacks under every second M5 strap east of x = 86 um; probe),,,,6,,,
