@@ -27,3 +27,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,global route only on run 015's clock-tree database (200 rerouting rounds; not adopted),,,,10,,,
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,global route only on run 015's clock-tree database (M4 cut by 5% instead of 15%; not adopted),,,,2,,,
 016-overflow-at-channel-mouths,2026-12-21,0255d95,global route only on run 015's clock-tree database (no rail via stacks under every second M5 strap east of x = 86 um; probe),,,,6,,,
+018-grid-reserve-channels,2026-12-21,f527daf,route (M5 straps every 10.8 um; not adopted),12.0,0.0,5.6,21,0,49707,
+018-grid-reserve-channels,2026-12-21,f527daf,route (M5 every 10.8 um and M4 cut by 5%; not adopted),13.5,0.0,6.4,17,0,49699,
+018-grid-reserve-channels,2026-12-21,f527daf,route (M4 cut by 5% instead of 15%; not adopted),21.5,0.0,3.9,4,0,49613,
+018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 19.08 um and M4 cut by 5%; not adopted),8.3,0.0,-3.8,18,0,49806,
+018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 20.16 um and M4 cut by 5%; not adopted),11.1,0.0,8.0,107,0,50007,
+018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 20.16 um; not adopted),13.8,0.0,-1.9,200,0,49988,
