@@ -11,10 +11,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009-power-grid,2026-12-21,11c7139,signoff power ir grid on build/ir2 (ir pass 1.48%; south row turned; 365e417 undoes the turn),3.5,0.0,8.3,54,0,49674,90855
 011-fft-input-hold-padding,2026-12-21,365e417,finish without the trim (setup slow open; the trim failed hold fast at route and is not committed),-19.6,-129.1,0.6,6,0,49691,
 013-hold-eco,2026-12-21,9a7bd0c,signoff slack on the eco stage of 870863c (slack pass on every item; fails only on the two stale pending rows for hold at FF),28.6,0.0,3.1,14,0,49621,
-012-final-signoff,2026-12-21,870863c,signoff (FAIL: slack, one hold end at -0.29 ps),28.6,0.0,-0.29,14,0,49621,90752
+012-final-signoff,2026-12-21,870863c,"signoff (FAIL: slack, one hold end at -0.29 ps)",28.6,0.0,-0.29,14,0,49621,90752
 014-placement-density,2026-12-21,6b73ff2,route (place_density 0.64; not adopted),4.8,,,48,,49688,
 014-placement-density,2026-12-21,4a9451b,route (stronger cell inflation; not adopted),5.3,,,13,,,
-015-recovered-signoff,2026-12-21,6b73ff2,signoff on the recover stage (FAIL: electrical, one slew 324.6 ps at SS),28.6,0.0,3.1,14,0,49621,90753
+015-recovered-signoff,2026-12-21,6b73ff2,"signoff on the recover stage (FAIL: electrical, one slew 324.6 ps at SS)",28.6,0.0,3.1,14,0,49621,90753
 015-recovered-signoff,2026-12-21,a2e24fe,signoff on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
 014-placement-density,2026-12-21,6776a24,route (density screens in the band; not adopted; hold -0.4 ps at FF),3.9,,-0.4,6,,,
 016-overflow-at-channel-mouths,2026-12-21,ed96c3a,route (no M2 rails; not adopted),16.4,0.0,-5.6,14,0,49660,
