@@ -165,8 +165,9 @@ $(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb signoff/pending
 recover: $(BUILD)/recover/checked
 
 # Hand-off views of the recovered layout: GDS, LEF abstract, Liberty at SS
-# and FF (one session a corner), netlist, SPEF, SDC, and the Vt mix and
-# leakage before and after recovery
+# and FF (one session a corner), netlist, SPEF, SDC as written and resolved
+# for each mode and corner, and the Vt mix and leakage before and after
+# recovery
 HANDOFF := $(BUILD)/handoff
 HANDOFF_STAGE := $(BUILD)/recover
 handoff: $(BUILD)/recover/checked
@@ -180,6 +181,12 @@ handoff: $(BUILD)/recover/checked
 	python3 checks/views.py $(HANDOFF)/dcmb_slow.lib $(HANDOFF)/dcmb_fast.lib > $(HANDOFF)/views.txt; status=$$?; cat $(HANDOFF)/views.txt; exit $$status
 	cp $(HANDOFF_STAGE)/dcmb.gds $(HANDOFF_STAGE)/dcmb.v $(HANDOFF_STAGE)/dcmb.spef $(HANDOFF)/
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
+	for corner in slow fast; do for mode in func shift; do \
+	  IN=$(HANDOFF_STAGE)/dcmb.odb SPEF=$(HANDOFF_STAGE)/dcmb.spef SDC=constraints/dcmb_$$mode.sdc CORNER=$$corner \
+	    OUT=$(HANDOFF)/dcmb_$${mode}_$$corner.sdc $(LAYOUT) flow/resolve_sdc.tcl > $(HANDOFF)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  if grep -q '^source' $(HANDOFF)/dcmb_$${mode}_$$corner.sdc || ! grep -q -- '-reference_pin' $(HANDOFF)/dcmb_$${mode}_$$corner.sdc; then \
+	    echo "handoff: dcmb_$${mode}_$$corner.sdc still sources a file or has no port budget against a register"; exit 1; fi; \
+	done; done
 	$(MAKE) -s --no-print-directory vt-mix leakage > $(HANDOFF)/vt_mix.txt; status=$$?; cat $(HANDOFF)/vt_mix.txt; exit $$status
 	ls -l $(HANDOFF)
 

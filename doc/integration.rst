@@ -44,6 +44,15 @@ stages). ``make signoff`` ends with it.
        are set against the mean clock arrival at the registers with the
        sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), which a
        top that reads these files needs on its path.
+   * - ``dcmb_func_slow.sdc``, ``dcmb_func_fast.sdc``,
+       ``dcmb_shift_slow.sdc``, ``dcmb_shift_fast.sdc``
+     - The same constraints for each mode and corner, read on the
+       recovered layout with its parasitics and written out as plain SDC
+       (``flow/resolve_sdc.tcl``). Each port budget names the register
+       clock pin that the helper chose as the reference at that corner,
+       as sign-off does with one corner loaded, so a top needs no helper.
+       The written files carry no comments: the reasons for the exceptions
+       are in the constraints above.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``

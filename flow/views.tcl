@@ -4,9 +4,11 @@
 source flow/corners.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
+# The parasitics come first, since the port budgets are set against the
+# clock arrivals when the SDC is read
+read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set corner $::env(CORNER)
 write_timing_model -library_name dcmb_$corner -cell_name dcmb $::env(OUT)/dcmb_$corner.lib
