@@ -52,7 +52,12 @@ stages). ``make signoff`` ends with it.
        clock pin that the helper chose as the reference at that corner,
        as sign-off does with one corner loaded, so a top needs no helper.
        The written files carry no comments: the reasons for the exceptions
-       are in the constraints above.
+       are in the constraints above. Read back at SS on the recovered
+       layout of commit ea4b8cd with the flow's parasitics, the resolved
+       functional file and the original gave the same worst setup and hold
+       slack (24.3 and 21.6 ps) and the same slack on a path from
+       ``fft_data[5]`` (37.6 ps). The fast and shift files were not read
+       back.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``
