@@ -91,8 +91,12 @@ $(BUILD)/cts/checked: $(BUILD)/cts/dcmb.odb signoff/pending
 cts: $(BUILD)/cts/checked
 
 # Global and detailed routing
+# The stage reads signoff/pending only to learn whether the global route's
+# overflow is listed there, so only that answer is among its inputs, and
+# editing the row's text does not route the block again.
+OVERFLOW_LISTED = $(shell grep -c '^global-route-overflow' signoff/pending 2>/dev/null)
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/checked FORCE
-	$(call hash_inputs,$(BUILD)/cts/dcmb.odb flow/route.tcl flow/global_route.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl signoff/pending $(SETTINGS) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD)/cts/dcmb.odb flow/route.tcl flow/global_route.tcl flow/corners.tcl flow/global_connect.tcl flow/stage_reports.tcl $(SETTINGS) $(SDC_FILES),overflow_listed=$(OVERFLOW_LISTED))
 
 $(BUILD)/route/dcmb.odb: $(BUILD)/route/inputs.sha
 	IN=$(BUILD)/cts/dcmb.odb OUT=$@ DEF=$(@D)/dcmb.def SDC=$(FLOW_SDC) REPORTS=$(@D)/reports \
