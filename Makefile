@@ -216,6 +216,7 @@ layout-picture: $(BUILD)/finish/checked
 # goes, the floorplan and scan check, and the early sign-off run
 ci:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) scan
@@ -244,4 +245,5 @@ clean:
 	rm -rf $(BUILD)
 
 include checks/checks.mk
+include tb/unit.mk
 include tools/eqcheck.mk

@@ -790,10 +790,10 @@ module regs_tb;
     repeat (10) @(negedge clk);
     check(flush_count == flush_mark + 2, "flush count");
 
-    // counters, DROPPED saturating
+    // counters, DROPPED and DISCARDED saturating
     pulse_percent = 60;
     pulses_dropped = 65540;
-    pulses_discarded = 1000;
+    pulses_discarded = 65540;
     pulses_delivered = 70000;
     while (pulses_dropped + pulses_discarded + pulses_delivered > 0) begin
       @(negedge clk);
@@ -804,7 +804,8 @@ module regs_tb;
     axi_read(ADDR_DISCARDED);
     axi_read(ADDR_DELIVERED);
     wait_axi();
-    check(model_dropped == 65535 && model_delivered > 65536, "counters did not reach saturation or the upper half in the bench");
+    check(model_dropped == 65535 && model_discarded == 65535 && model_delivered > 65536,
+          "counters did not reach saturation or the upper half in the bench");
 
     // IDLE from enables and busy channels
     axi_write(ADDR_CHAN_CFG + 12'h008, 32'h0000_0021);

@@ -1,0 +1,33 @@
+# Unit benches, included by the Makefile after checks/checks.mk, whose
+# simulator commands they use: the Booth multiplier, the loop with two lanes
+# and with one (against tb/unit/loop_case.py's model cases), the weight store
+# with two lanes and with one, and the AXI front end with the register file.
+# A run fails when the simulator fails or stops on an error; the store and
+# register benches also fail unless their log holds their PASS line.
+
+UNIT := build/unit
+UNIT_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
+BOOTH := rtl/dcmb_booth_encode.sv rtl/dcmb_booth_rows.sv rtl/dcmb_compressor.sv
+STORE_UNIT := rtl/dcmb_wstore.sv rtl/dcmb_sp_ram.sv rtl/dcmb_clock_gate.sv rtl/models/fakeram7_256x256.sv rtl/models/ICGx1_ASAP7_75t_R.sv
+REGS_UNIT := rtl/dcmb_axi.sv rtl/dcmb_regs.sv rtl/dcmb_reset_sync.sv
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT)
+	$(call simulate_rtl,multiply_tb,tb/unit/multiply_tb.sv $(BOOTH)) > $(UNIT)/multiply.log 2>&1 || { tail -20 $(UNIT)/multiply.log; exit 1; }
+	@grep '^multiply_tb:' $(UNIT)/multiply.log
+	@for lanes in 2 1; do \
+	  python3 tb/unit/loop_case.py --lanes $$lanes --out $(UNIT)/loop$$lanes > $(UNIT)/loop$$lanes.case.log || exit 1; \
+	  $(call simulate_rtl,loop_tb,-GLANES=$$lanes $(UNIT_MODELS) $(sort $(RTL) $(BOOTH)) tb/unit/loop_tb.sv \
+	    +stim=$(UNIT)/loop$$lanes.stim +exp=$(UNIT)/loop$$lanes.exp) > $(UNIT)/loop$$lanes.log 2>&1 \
+	    || { tail -20 $(UNIT)/loop$$lanes.log; exit 1; }; \
+	  grep '^loop_tb:' $(UNIT)/loop$$lanes.log; \
+	done
+	@for lanes in 2 1; do \
+	  $(call simulate_rtl,wstore_tb,-GLANES=$$lanes tb/unit_store/wstore_tb.sv $(STORE_UNIT)) > $(UNIT)/wstore$$lanes.log 2>&1 \
+	    && grep -q '^PASS' $(UNIT)/wstore$$lanes.log || { tail -20 $(UNIT)/wstore$$lanes.log; exit 1; }; \
+	  echo "LANES=$$lanes $$(grep 'checks,' $(UNIT)/wstore$$lanes.log)"; \
+	done
+	@$(call simulate_rtl,regs_tb,tb/unit_store/regs_tb.sv $(REGS_UNIT)) > $(UNIT)/regs.log 2>&1 \
+	  && grep -q '^PASS' $(UNIT)/regs.log || { tail -20 $(UNIT)/regs.log; exit 1; }
+	@grep 'checks,' $(UNIT)/regs.log
