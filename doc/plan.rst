@@ -1,7 +1,7 @@
 GUZHENG-DCMB specification
 ==========================
 
-GUZHENG-DCMB combines the 32 branch samples of every OFDM carrier into one carrier for the demapper of a 16-channel ISDB-T headend. Eight roof antennas each reach the FFT cluster, which cuts every symbol into four time segments and hands us the partial FFT of each, so each carrier arrives as 32 complex branch samples. Every carrier group of a channel has its own 32 complex weights, and a decision-directed, power-normalized LMS loop updates them carrier by carrier.
+GUZHENG-DCMB combines the 32 branch samples of every OFDM carrier into one carrier for the demapper of a 16-channel ISDB-T headend. Eight roof antennas each reach the FFT cluster, which cuts every symbol into four time segments and hands the block the partial FFT of each, so each carrier arrives as 32 complex branch samples. Every carrier group of a channel has its own 32 complex weights, and a decision-directed, power-normalized LMS loop updates them carrier by carrier.
 
 The block is one flat ASAP7 level, ``dcmb``, clocked at 1365.33 MHz (168 times the 512/63 MHz sample clock), with about 75,000 cells and 16 SRAM macros. It serves up to 16 ISDB-T mode 3 channels (5,617 carriers, guard 1/8), which need 16 x 5,617 / 1,134 us = 79.25 M carriers/s. With two lanes the block completes one carrier every 16 cycles, 85.33 M carriers/s.
 
@@ -119,7 +119,7 @@ AC positions: 10, 28, 161, 191, 277, 316, 335, 425, 452, 472, 614, 640, 683, 727
 
 None of these positions is a multiple of 3, so none meets a scattered pilot.
 
-Pilot values come from the generator g(x) = x^11 + x^9 + 1, an 11-bit register r. The bit for carrier k is r[0]. Stepping to the next carrier makes r = {r[2] xor r[0], r[10:1]}. The register holds all ones at carrier 0 of the band. A pilot is +21845 when its bit is 0 and -21845 when it is 1, with imaginary part 0. The register's value at the first carrier of each segment (k = 432 f for the f-th segment from the low edge) follows. We computed these start values from the all-ones start; they have not been compared digit by digit with the standard's table.
+Pilot values come from the generator g(x) = x^11 + x^9 + 1, an 11-bit register r. The bit for carrier k is r[0]. Stepping to the next carrier makes r = {r[2] xor r[0], r[10:1]}. The register holds all ones at carrier 0 of the band. A pilot is +21845 when its bit is 0 and -21845 when it is 1, with imaginary part 0. The register's value at the first carrier of each segment (k = 432 f for the f-th segment from the low edge) follows. These start values were computed from the all-ones start; they have not been compared digit by digit with the standard's table.
 
 .. list-table::
    :header-rows: 1

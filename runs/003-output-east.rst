@@ -71,7 +71,7 @@ The Vt mix shows the same trade:
      - 3.0%
      - 2.3%
 
-We keep the region, because it buys the port its margin by construction.
+The region stays, because it buys the port its margin by construction.
 The router's crowding at the macro pin edges grew, and the first detailed
 routing will tell whether the pin channels need to widen.
 

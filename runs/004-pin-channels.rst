@@ -15,7 +15,7 @@ places lie in one pin channel, the second pair of the south row, between
 x = 205 and 228 um and below y = 32 um. There the word registers of two
 macros meet the 523 pins on each side.
 
-We tried a soft blockage over every pin channel that caps its density at
+A soft blockage was tried over every pin channel that caps its density at
 50%, so that only what must sit there stays. It made things much worse.
 The word registers moved to the channel mouths, and the crowding followed
 them to the band just outside the rows (y = 86 to 91 um and 123 to

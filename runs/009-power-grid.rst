@@ -2,7 +2,7 @@
 ============================================================================
 
 Run 008 failed static IR drop at 8.77% on VDD and 9.59% on VSS against
-3%. We read the segment currents of that run's IR report and summed the
+3%. The segment currents of that run's IR report were read and summed as the
 power lost in each layer's straps. Divided by the net's 143 mA, that gives
 each layer's share of the current-weighted mean drop:
 
@@ -61,7 +61,7 @@ The chip's grid meets the block's M8 and M9 straps all along their length,
 and 50 um is the usual pitch of each rail's bumps in a microbump array, so
 points that far apart on every strap are a fair model of the chip.
 
-We also tried turning the south weight row over about the band (R180 and
+Turning the south weight row over was also tried about the band (R180 and
 MX), so that its read pins (``rd_out``, at the foot of the macro's pin
 edge) face the band like the north row's. It made the overflow worse, as
 the results below show, so the row stays at MY and R0 and the plan's rule

@@ -13,7 +13,7 @@ Sign-off ran ``--only clocks,electrical,slack`` on it (16 minutes).
 Clock slew
 ----------
 
-We traced the slow pins on the routed database of the last CI build,
+The slow pins were traced on the routed database of the last CI build,
 with the typical libraries and the flow's extraction. All seven leaves over 50 ps were
 leaves that a weight macro's clock pin had been hung on after the tree
 was built, and one of them had two:

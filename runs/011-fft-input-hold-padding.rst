@@ -54,7 +54,7 @@ so part of that padding was not needed.
 Trimming the padding
 --------------------
 
-We tried taking hold buffers off the FFT inputs in the route stage, after
+Taking hold buffers off the FFT inputs in the route stage was tried, after
 the repair on the global routes. Each path lost one buffer wherever hold at
 both corners kept the route margin (10 ps) without it. The build ran on
 365e417, which had just put the south row back at MY and R0. Its clock

@@ -4,7 +4,7 @@
 Run 015 signed the recovered layout off in an ordinary whole run. A
 release run applies the release bars, under which nothing may be open,
 and compares every figure with the record that run 015 wrote to
-runs/signoff.csv. We ran it on a fresh build of commit 231910e.
+runs/signoff.csv. It ran on a fresh build of commit 231910e.
 
 ``make signoff THREADS=8 SIGNOFF_CORES=5`` rebuilt the block from an empty
 build folder in 8 minutes. Its own checks passed (four-state, scan shift,

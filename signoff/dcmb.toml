@@ -58,7 +58,7 @@ name = "shift"
 sdc = ["constraints/dcmb_shift.sdc"]
 
 # IR feed points. The chip's grid meets the block's M8 and M9 straps all
-# along them, and we assume its bumps stand about 50 um apart for each rail,
+# along them, and its bumps are taken to stand about 50 um apart for each rail,
 # a common microbump pitch. So every M9 strap is fed every 50 um, on five
 # rows from y = 9 um. The straps stand at the outline fixed at RTL
 # freeze (VDD from x = 14.4 um, VSS from x = 10.8 um, every 10.8 um) and the
