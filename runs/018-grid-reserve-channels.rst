@@ -122,6 +122,13 @@ Where the tracks went
   edge (x = 200 to 220 um, y = 0 to 20 um: 124 of the 196 edges) and
   in the band at x = 170 to 200 um, and hold at FF failed twice.
 
+Three more runs rerouted run 015's clock-tree database globally only (its
+first route left 10 tracks), without the rail via stacks in front of each
+of the six channel mouths: from 8 um west of the channel to 8 um east of
+it and 6 um into the band, 15 tracks; the same with M4 cut by 5%, 2; from
+12 um either side and 10 um deep, 7. Taking the columns away only where
+the last edges lie does not settle them either.
+
 Decision
 --------
 

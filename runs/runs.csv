@@ -33,3 +33,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 19.08 um and M4 cut by 5%; not adopted),8.3,0.0,-3.8,18,0,49806,
 018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 20.16 um and M4 cut by 5%; not adopted),11.1,0.0,8.0,107,0,50007,
 018-grid-reserve-channels,2026-12-21,f527daf,route (pin channels of 20.16 um; not adopted),13.8,0.0,-1.9,200,0,49988,
+018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (no rail via stacks 8 um either side of each channel mouth and 6 um into the band; probe),,,,15,,,
+018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (the same and M4 cut by 5%; probe),,,,2,,,
+018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (no rail via stacks 12 um either side and 10 um deep; probe),,,,7,,,
