@@ -216,6 +216,7 @@ layout-picture: $(BUILD)/finish/checked
 # goes, the floorplan and scan check, and the early sign-off run
 ci:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) bench
 	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) check
@@ -245,5 +246,5 @@ clean:
 	rm -rf $(BUILD)
 
 include checks/checks.mk
-include tb/unit.mk
+include tb/benches.mk
 include tools/eqcheck.mk

@@ -1,9 +1,28 @@
-# Unit benches, included by the Makefile after checks/checks.mk, whose
-# simulator commands they use: the Booth multiplier, the loop with two lanes
-# and with one (against tb/unit/loop_case.py's model cases), the weight store
-# with two lanes and with one, and the AXI front end with the register file.
-# A run fails when the simulator fails or stops on an error; the store and
-# register benches also fail unless their log holds their PASS line.
+# Benches in the project's simulator, included by the Makefile after
+# checks/checks.mk, whose simulator commands they use.
+#
+# bench: the top-level testbench's eight cases (design.json) from the RTL,
+# in four states. Sign-off runs the same cases in its own simulator. Each
+# case fails unless its log holds the bench's pass line.
+#
+# unit: the Booth multiplier, the whole block with two lanes and with one
+# against tb/unit/loop_case.py's model cases, the weight store with two lanes
+# and with one, and the AXI front end with the register file. A run fails
+# when the simulator fails or stops on an error; the store and register
+# benches also fail unless their log holds their PASS line.
+
+BENCH := build/bench
+BENCH_CASES := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH)
+	@test -n "$(BENCH_CASES)" || { echo "bench: no cases in design.json"; exit 1; }
+	@for case in $(BENCH_CASES); do \
+	  $(call simulate_rtl,dcmb_tb,$(RTL) $(wildcard rtl/models/*.sv) tb/dcmb_tb.sv +test=$$case) > $(BENCH)/$$case.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(BENCH)/$$case.log || { tail -20 $(BENCH)/$$case.log; echo "bench: $$case FAIL"; exit 1; }; \
+	  grep "^test $$case:" $(BENCH)/$$case.log; \
+	done
 
 UNIT := build/unit
 UNIT_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
