@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (no rail via stacks 8 um either side of each channel mouth and 6 um into the band; probe),,,,15,,,
 018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (the same and M4 cut by 5%; probe),,,,2,,,
 018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (no rail via stacks 12 um either side and 10 um deep; probe),,,,7,,,
+019-release-signoff-final,2026-12-21,55c1361,signoff --release on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
