@@ -68,7 +68,7 @@ The last column names the bench run (``+test=NAME``), assertion or layout run th
      - One lane cannot run the two-lane loop, buffer or weight map.
      - Minor
      - The one-lane slot, L window, banks and six-macro map are specified.
-     - Synthesis with LANES = 1 for the cell count
+     - Synthesis with LANES = 1 for the cell count; ``make unit``: the loop bench (the whole block against the model, L = 46 measured) and the weight store bench with LANES = 1
    * - R12
      - The exponent is undefined at zero power, and the scale spans 2^-16 to 2^28.
      - Minor
