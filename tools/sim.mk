@@ -1,7 +1,8 @@
-# Simulator commands of the scan shift and four-state runs, included by the Makefile
+# Simulator commands of the benches, the scan shift and the four-state runs, included by the Makefile
 
 SIMULATOR = poppy sim
-SIM_OPTIONS = --timescale 1ns/1ps --threads 1 --build-threads 1
+# The benches include tb/dcmb_ports.svh
+SIM_OPTIONS = --timescale 1ns/1ps --threads 1 --build-threads 1 +incdir+tb
 
 # RTL, four states from X: top, files
 simulate_rtl = $(SIMULATOR) $(SIM_OPTIONS) --top $(1) $(2)
