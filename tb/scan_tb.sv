@@ -8,52 +8,12 @@ module scan_tb;
   localparam int RANDOM_BITS = 256;
   localparam int PATTERN_BITS = LEAD_BITS + 2 * WALK_BITS + RANDOM_BITS;
 
-  // Every clock runs at the shift period with its rising edges aligned, and
-  // both resets are held off.
-  logic clk = 1'b0;
-  logic axi_clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic axi_rst_n = 1'b1;
-
-  // functional inputs held at zero
-  logic         fft_valid = 1'b0;
-  wire          fft_ready;
-  logic [127:0] fft_data = '0;
-  logic [3:0]   fft_chan = '0;
-  logic [12:0]  fft_carrier = '0;
-  logic [7:0]   fft_symbol = '0;
-  wire          dm_valid;
-  logic         dm_ready = 1'b0;
-  wire [31:0]   dm_data;
-  wire [7:0]    dm_exp;
-  wire [3:0]    dm_chan;
-  wire [12:0]   dm_carrier;
-  wire [7:0]    dm_symbol;
-  wire [1:0]    dm_class;
-  logic [11:0]  s_axi_awaddr = '0;
-  logic [2:0]   s_axi_awprot = '0;
-  logic         s_axi_awvalid = 1'b0;
-  wire          s_axi_awready;
-  logic [31:0]  s_axi_wdata = '0;
-  logic [3:0]   s_axi_wstrb = '0;
-  logic         s_axi_wvalid = 1'b0;
-  wire          s_axi_wready;
-  wire [1:0]    s_axi_bresp;
-  wire          s_axi_bvalid;
-  logic         s_axi_bready = 1'b0;
-  logic [11:0]  s_axi_araddr = '0;
-  logic [2:0]   s_axi_arprot = '0;
-  logic         s_axi_arvalid = 1'b0;
-  wire          s_axi_arready;
-  wire [31:0]   s_axi_rdata;
-  wire [1:0]    s_axi_rresp;
-  wire          s_axi_rvalid;
-  logic         s_axi_rready = 1'b0;
-
-  // test port
-  logic         scan_en = 1'b1;
-  logic [15:0]  scan_in = '0;
-  wire [15:0]   scan_out;
+  // Every clock runs at the shift period with its rising edges aligned,
+  // both resets are held off and the functional inputs at zero.
+  localparam logic RESET_START = 1'b1;
+  localparam logic READY_START = 1'b0;
+  localparam logic SCAN_EN_START = 1'b1;
+  `include "dcmb_ports.svh"
 
   dcmb dut (.*);
 
