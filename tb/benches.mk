@@ -12,7 +12,8 @@
 # benches also fail unless their log holds their PASS line.
 
 BENCH := build/bench
-BENCH_CASES := $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Read only when the bench runs, not at every start of make
+BENCH_CASES = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench
 bench:
