@@ -48,9 +48,9 @@ proc snap {value origin pitch} {
 }
 
 # Weight macros
-# Lane l owns store columns 2l and 2l+1. Row r of the store is pair r of the
-# lane's row, counted from the west. The pin edges of a pair face each other
-# across the channel, so column 2l is mirrored.
+# Lane l owns store columns 2l and 2l+1, which take the slots of the lane's
+# row that weight_slots gives. The pin edges of a pair face each other
+# across the channel, so the western macro of a pair is mirrored.
 set weight_width 33.25
 set weight_height 84.0
 set pair_width [expr {2 * $weight_width + $pin_channel}]
@@ -68,8 +68,10 @@ foreach inst [$block getInsts] {
     error "floorplan: no store column and row in $name"
   }
   set lane [expr {$column / 2}]
-  set half [expr {$column % 2}]
-  set x [expr {$row_left + $row * ($pair_width + $pair_gap) + $half * ($weight_width + $pin_channel)}]
+  set slot [lindex $weight_slots [expr {$column % 2}] $row]
+  set pair [expr {$slot / 2}]
+  set half [expr {$slot % 2}]
+  set x [expr {$row_left + $pair * ($pair_width + $pair_gap) + $half * ($weight_width + $pin_channel)}]
   set x [snap $x $core_left $site_width]
   if {$lane == 0} {
     set y [snap [expr {$core_top - $weight_height}] $core_bottom $row_height]

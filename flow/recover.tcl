@@ -147,6 +147,7 @@ puts [format "recover: before: worst setup %.2f ps, worst hold %.2f ps, %d slew,
 # LVT.
 set log [open $reports/recover_swaps.txt w]
 set swapped 0
+set swapped_from [dict create]
 set kept 0
 set refused_slew 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
@@ -175,6 +176,7 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
         $inst swapMaster $new
       }
       puts $log [format "%s %s -> %s %.1f %.1f" [$inst getName] [$old getName] [$new getName] $slack $after]
+      dict set swapped_from [$inst getName] $old
       set done 1
       break
     }
@@ -188,6 +190,53 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
 }
 close $log
 
+# A swap is judged by the slack through its own cell, but its input pins
+# load the nets that drive it, so the swaps round a path can move that
+# path's slack by a few tenths of a ps after its own cells were judged.
+# While the block's worst setup slack lies under the limit or its worst
+# hold slack under the value before recovery, the worst such path gives
+# back the swaps of its cells and of the other loads on its nets.
+set limit [expr {min($setup_before, $floor)}]
+proc path_neighbours {delay} {
+  set names {}
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    lappend names [[$iterm getInst] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      lappend names [[$load getInst] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+set taken_back 0
+set log [open $reports/recover_swaps.txt a]
+for {set round 0} {$round < 100} {incr round} {
+  set setup_now [worst_setup]
+  set hold_now [worst_hold]
+  if {$setup_now >= $limit - 0.05 && $hold_now >= $hold_before - 0.05} break
+  set delay [expr {$setup_now < $limit - 0.05 ? "max" : "min"}]
+  set given 0
+  foreach name [path_neighbours $delay] {
+    if {![dict exists $swapped_from $name]} continue
+    set inst [$block findInst $name]
+    set old [dict get $swapped_from $name]
+    puts $log [format "%s %s -> %s taken back (%s path)" $name [[$inst getMaster] getName] [$old getName] $delay]
+    $inst swapMaster $old
+    dict unset swapped_from $name
+    incr given
+  }
+  if {$given == 0} break
+  incr taken_back $given
+  incr swapped -$given
+  incr kept $given
+}
+close $log
+puts "recover: $taken_back swaps taken back round the worst paths in $round rounds"
+
 set setup_after [worst_setup]
 set hold_after [worst_hold]
 set electrical_after [electrical_violations]
@@ -197,7 +246,6 @@ puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps, %d slew, 
 
 # A swap must not cost the block's worst setup slack below the floor where
 # it was above, nor any hold slack at all, nor add an electrical violation.
-set limit [expr {min($setup_before, $floor)}]
 if {$setup_after < $limit - 0.05 || $hold_after < $hold_before - 0.05} {
   puts "recover: ERROR worst slack fell: setup $setup_after against $limit, hold $hold_after against $hold_before"
   exit 1

@@ -45,6 +45,14 @@ set tap_distance 25
 # their instance path; buffer macros by lane and half.
 set weight_column_pattern {g_column\[([0-9]+)\]}
 set weight_row_pattern {g_row\[([0-9]+)\]}
+# Slot of each weight macro in its lane's row of six, counted from the west:
+# for the lane's first column (the lane's half 0) rows 0, 1 and 2, then for
+# its second column. Slots 2p and 2p+1 are pair p, MY and R0 across a pin
+# channel. A column's three macros take neighbouring slots, so two of its
+# word registers share a channel and the third is one channel away, and
+# the multiplexer that reads a column's word spans two channels, not three
+# (run 020).
+set weight_slots {{0 1 2} {3 4 5}}
 set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(low|high)}
 set output_pattern u_output.*
 set output_region_width 21.6
