@@ -53,11 +53,11 @@ stages). ``make signoff`` ends with it.
        as sign-off does with one corner loaded, so a top needs no helper.
        The written files carry no comments: the reasons for the exceptions
        are in the constraints above. Read back at SS on the recovered
-       layout of commit ea4b8cd with the flow's parasitics, the resolved
-       functional file and the original gave the same worst setup and hold
-       slack (24.3 and 21.6 ps) and the same slack on a path from
-       ``fft_data[5]`` (37.6 ps). The fast and shift files were not read
-       back.
+       layout of commit 7eb0a91 (run 020) with the flow's parasitics
+       (flow/sdc_readback.tcl), the resolved functional file and the
+       original gave the same worst setup and hold slack (24.5 and
+       10.6 ps) and the same slack on a path from ``fft_data[5]``
+       (53.5 ps). The fast and shift files were not read back.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``
@@ -88,7 +88,7 @@ two are timed as synchronous, so the top must deliver both clocks with
 their edges aligned at the block's pins within the uncertainty of the
 constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
 ``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
-parasitics (``make clock-tree``, run 015), the late arrival at the
+parasitics (``make clock-tree``, run 020), the late arrival at the
 register and macro clock pins is:
 
 .. list-table::
@@ -100,20 +100,20 @@ register and macro clock pins is:
      - Skew
    * - ``clk``, SS
      - 20,632
-     - 310.3 / 323.4 / 373.0 ps
-     - 62.7 ps
+     - 283.5 / 303.8 / 355.3 ps
+     - 71.8 ps
    * - ``clk``, FF
      - 20,632
-     - 189.9 / 201.1 / 231.3 ps
-     - 41.4 ps
+     - 170.1 / 190.6 / 226.0 ps
+     - 55.9 ps
    * - ``axi_clk``, SS
      - 96
-     - 368.6 / 369.2 / 370.1 ps
-     - 1.5 ps
+     - 351.1 / 352.5 / 353.5 ps
+     - 2.4 ps
    * - ``axi_clk``, FF
      - 96
-     - 206.4 / 207.1 / 207.9 ps
-     - 1.5 ps
+     - 197.1 / 198.7 / 199.6 ps
+     - 2.5 ps
 
 ``axi_clk`` has 16 buffers ahead of its tree so that its registers meet
 ``clk``'s mean arrival. The top balances the two clocks at the pins, not
@@ -148,16 +148,19 @@ Known limits
   either way at SS and FF, and power, IR drop and leakage rest on that
   typical view, so those figures are estimates.
 - The timing models are written by the layout tool from the block's own
-  constraints. The block's worst hold slack at FF is 3.1 ps, from
-  ``scan_in[2]`` to a scan input, and its worst output hold 44.8 ps
-  (run 015). Between its own registers and macros the worst hold slack
-  at FF is 7.7 ps (a lane 0 buffer macro's data input), and 18 such
-  endpoints of about 44,000 lie under 10 ps, so a few picoseconds remain
-  for hold that flat timing at the top reads worse than the block alone.
-  In the models the smallest clock-to-output is 386.4 ps at SS and
-  234.8 ps at FF, and the minimum period of ``clk`` is 708.1 ps and
-  466.8 ps (run 015). A top that drives ``scan_in`` with less than the
-  minimum input delay of the constraints, or delivers the clocks with
-  more skew between the pins than the 10 ps of hold uncertainty, should
-  time the block flat with the SPEF rather than trust the models for
-  hold.
+  constraints. Sign-off reads the block's worst hold slack at FF as
+  8.7 ps, from ``s_axi_wdata[17]`` to its AXI register, its worst output
+  hold as 46.1 ps, and between its own registers and macros 8.8 ps (a
+  lane 1 gradient register; run 020). The hand-off SPEF, from the flow's
+  extraction, reads less: with the functional constraints at FF alone
+  (flow/hold_probe.tcl), the worst hold between registers is 2.3 ps
+  (lane 1's power pipeline,
+  ``stage_a_power[34]`` to ``stage_b_power[34]``), and 12 such endpoints
+  of 44,016 lie under 10 ps. So only a few picoseconds remain for hold
+  that flat timing at the top reads worse than the block alone. In the
+  models the smallest clock-to-output is 393.9 ps at SS and 232.7 ps at
+  FF, and the minimum period of ``clk`` is 706.9 ps and 419.9 ps
+  (run 020). A top that drives an input with less than the minimum input
+  delay of the constraints, or delivers the clocks with more skew between
+  the pins than the 10 ps of hold uncertainty, should time the block flat
+  with the SPEF rather than trust the models for hold.

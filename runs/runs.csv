@@ -37,3 +37,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (the same and M4 cut by 5%; probe),,,,2,,,
 018-grid-reserve-channels,2026-12-21,c1344b3,global route only on run 015's clock-tree database (no rail via stacks 12 um either side and 10 um deep; probe),,,,7,,,
 019-release-signoff-final,2026-12-21,55c1361,signoff --release on the recover stage (SIGNOFF PASS),28.6,0.0,3.1,14,0,49621,90753
+020-column-slots,2026-12-21,0882407,"route (weight_slots {0 1 2} {3 4 5}, 8 threads; adopted in 7eb0a91)",31.3,0.0,9.1,1,0,49734,
+020-column-slots,2026-12-21,0882407,"route (weight_slots {0 1 2} {3 4 5}, 4 threads; same placement)",31.3,0.0,9.1,1,0,49734,
+020-column-slots,2026-12-21,0882407,"route (weight_slots {0 1 3} {2 4 5}; not adopted; hold -1.3 ps at FF)",6.4,0.0,-1.3,1,0,49646,
+020-column-slots,2026-12-21,0882407,route (macro registers and wrappers held to their pin channels; not adopted),12.2,0.0,8.0,60,0,49692,
+020-column-slots,2026-12-21,0882407,route (word registers held to their pin channels; not adopted),28.3,0.0,7.3,46,0,50102,
+020-column-slots,2026-12-21,7eb0a91,signoff --record on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
