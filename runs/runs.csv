@@ -43,3 +43,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020-column-slots,2026-12-21,0882407,route (macro registers and wrappers held to their pin channels; not adopted),12.2,0.0,8.0,60,0,49692,
 020-column-slots,2026-12-21,0882407,route (word registers held to their pin channels; not adopted),28.3,0.0,7.3,46,0,50102,
 020-column-slots,2026-12-21,7eb0a91,signoff --record on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
+021-release-signoff,2026-12-21,7f7385a,signoff --release on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
