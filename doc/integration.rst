@@ -148,19 +148,31 @@ Known limits
   either way at SS and FF, and power, IR drop and leakage rest on that
   typical view, so those figures are estimates.
 - The timing models are written by the layout tool from the block's own
-  constraints. Sign-off reads the block's worst hold slack at FF as
-  8.7 ps, from ``s_axi_wdata[17]`` to its AXI register, its worst output
-  hold as 46.1 ps, and between its own registers and macros 8.8 ps (a
-  lane 1 gradient register; run 020). The hand-off SPEF, from the flow's
-  extraction, reads less: with the functional constraints at FF alone
-  (flow/hold_probe.tcl), the worst hold between registers is 2.3 ps
-  (lane 1's power pipeline,
-  ``stage_a_power[34]`` to ``stage_b_power[34]``), and 12 such endpoints
-  of 44,016 lie under 10 ps. So only a few picoseconds remain for hold
-  that flat timing at the top reads worse than the block alone. In the
-  models the smallest clock-to-output is 393.9 ps at SS and 232.7 ps at
-  FF, and the minimum period of ``clk`` is 706.9 ps and 419.9 ps
-  (run 020). A top that drives an input with less than the minimum input
-  delay of the constraints, or delivers the clocks with more skew between
-  the pins than the 10 ps of hold uncertainty, should time the block flat
-  with the SPEF rather than trust the models for hold.
+  constraints. In the models the smallest clock-to-output is 393.9 ps at
+  SS and 232.7 ps at FF, and the minimum period of ``clk`` is 706.9 ps
+  and 419.9 ps (run 020). A top that drives an input with less than the
+  minimum input delay of the constraints, or delivers the clocks with
+  more skew between the pins than the 10 ps of hold uncertainty, should
+  time the block flat with the SPEF rather than trust the models for
+  hold.
+- Timed flat, the block's internal hold depends on which arcs of the
+  kit's full adder (FAx1) the timer takes. Sign-off reads the block's
+  worst hold at FF as 8.7 ps, from ``s_axi_wdata[17]`` to its AXI
+  register, its worst output hold as 46.1 ps, and between its own
+  registers and macros 8.8 ps (a lane 1 gradient register; run 020).
+  The layout tool's timer, under the functional constraints, whose case
+  analysis holds ``scan_en`` at 0, takes the full adders' conditional
+  arcs, several of which have negative delay at FF, and then reads
+  less on the ends of bits 33 to 36 of the lanes' power and sample
+  stages (``stage_b_power``, ``stage_b_real``, ``stage_b_imag``): at
+  ``g_lane[1].u_lane.stage_b_power[34]`` 2.3 ps with the hand-off SPEF
+  and 0.9 ps with sign-off's own FF parasitics, where sign-off reads
+  63.1 ps, and 11 such ends under 10 ps. Its worst setup at SS under the
+  same constraints is 24.5 ps with the hand-off SPEF and 21.9 ps with
+  sign-off's parasitics, against sign-off's 27.7 ps (run 022). All of
+  these are positive, but a top whose flat timing reads hold a few
+  picoseconds worse than the block alone, and takes the conditional
+  arcs, would see those ends miss. Padding them in the block was tried
+  and cost up to 32 ps of setup on the same ends (run 022), so it was
+  not done; a top that times them so should pad the D pins listed in
+  run 022's record, where setup at SS has 36 ps or more.

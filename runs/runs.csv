@@ -44,3 +44,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020-column-slots,2026-12-21,0882407,route (word registers held to their pin channels; not adopted),28.3,0.0,7.3,46,0,50102,
 020-column-slots,2026-12-21,7eb0a91,signoff --record on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
 021-release-signoff,2026-12-21,7f7385a,signoff --release on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (second hold repair with scan_en held at 0; setup on the global routes; stage check failed on hold; not adopted),27.4,,-14.6,1,,,
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,recover (hold ECO of nine buffers after full adders; setup and hold under the functional constraints; not adopted),7.4,,9.1,1,,,
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,recover (as above with recovery judged under the functional constraints; stage check failed on setup; not adopted),-84.3,,,1,,,
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (global router given its 50 rounds; setup on the global routes; not adopted),29.4,,,1,,,
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (global router without timing weights as a probe; setup on the global routes),18.6,,,1,,,
+022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (south row turned over to R180 and MX; setup on the global routes; not adopted),7.0,,,14,,,
