@@ -143,6 +143,10 @@ y = 82 um).
    * - Global router without timing weights (a probe)
      - 1 track, x = 223.4 um, y = 16.5 um, the other pin wall
      - +18.6 ps
+   * - M6 straps of 0.160 um instead of 0.288 um (four more M6 tracks in
+       every 10.8 um)
+     - 1 track, same edge (its gcell holds no strap)
+     - +9.7 ps
    * - South row turned over (R180 and MX), so its read pins face the band
      - 14 tracks, in the band at x = 175 to 197 um, y = 89 to 126 um
      - +7.0 ps
