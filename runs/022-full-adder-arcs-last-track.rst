@@ -155,3 +155,6 @@ Turning the south row over moves the crossings into the band, where the
 north row's read wires cross as well, and costs 22 ps of setup; with the
 row-paired layout it had left 47 tracks (run 009). None is kept, and the
 overflow row in signoff/pending gives these builds.
+
+``.ci/run`` passed on a clean clone of eea1fb5, which holds this record,
+with an empty HOME in 514 s.
