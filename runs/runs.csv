@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (global router without timing weights as a probe; setup on the global routes),18.6,,,1,,,
 022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (south row turned over to R180 and MX; setup on the global routes; not adopted),7.0,,,14,,,
 022-full-adder-arcs-last-track,2026-12-22,bf3a56d,route (M6 straps 0.160 um wide; setup on the global routes; not adopted),9.7,,,1,,,
+023-release-signoff,2026-12-22,827ee6b,signoff --release on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
