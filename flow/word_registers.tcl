@@ -26,11 +26,15 @@ if {[dict size $edges] != 12} {
   error "word_registers: [dict size $edges] weight macros, not 12"
 }
 
+# A register of a macro's wrapper: the macro's store row and column as the
+# floorplan reads them, then the register's name
+set register_pattern $weight_row_pattern
+append register_pattern {\.} $weight_column_pattern {\.([a-z_]+)}
 set counts [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {g_row\[([0-9]+)\]\.g_column\[([0-9]+)\]\.([a-z_]+)} $name -> row column kind]} continue
+  if {![regexp $register_pattern $name -> row column kind]} continue
   lassign [$inst getLocation] x y
   set distance [expr {abs($x - [dict get $edges "$row $column"]) / double($dbu)}]
   set where [expr {$distance <= $near_um ? "near" : "far"}]
