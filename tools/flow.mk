@@ -5,6 +5,8 @@ LAYOUT = laypnr -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 SIGNOFF = signoff
 export ROUTABILITY_HOOK = tools/routability.tcl
+# overflow of the route stage's global routes, from the layout tool's log
+ROUTE_OVERFLOW = python3 tools/route_overflow.py
 
 # synthesis: script, output folder, LANES, threads, SDC, RTL files
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(4)
