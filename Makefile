@@ -103,7 +103,8 @@ $(BUILD)/route/dcmb.odb: $(BUILD)/route/inputs.sha
 	  $(LAYOUT) flow/route.tcl > $(@D)/log.txt 2>&1
 
 $(BUILD)/route/checked: $(BUILD)/route/dcmb.odb signoff/pending
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
+	$(ROUTE_OVERFLOW) $(@D)/log.txt > $(@D)/reports/overflow.txt
+	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed --global-route
 	touch $@
 
 route: $(BUILD)/route/checked

@@ -297,7 +297,7 @@ Physical plan
 
 Sizes. The plan estimates 66,000 cells before scan and repair. At ASAP7's average of about 0.2 um2 a cell this is near 13,000 um2 of cells. The macros cover 12 x 33.25 x 84 + 4 x 8.36 x 33.6 = 34,640 um2. At 63% starting utilization the core needs (34,640 + 13,000) / 0.63, about 75,600 um2, so a 1.6:1 core near 348 x 217 um. The outline is fixed at RTL freeze from the synthesized area of the frozen design, which has 11,360.3 um2 of cells and 34,639.6 um2 of macros. At 63% and 1.6:1 that gives a core of 341.82 x 213.84 um (6,330 sites by 792 rows) inside a die of 346.14 x 218.16 um, with a margin of 2.16 um. The floorplan keeps this outline and prints the figure derived from the current netlist beside it.
 
-Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs (MY on the left, R0 on the right) with a pin channel of 18 um, which holds the store's word registers. A column's three macros take neighbouring places in the row (the lane's first column the three western places, its second column the three eastern), so two of them share a channel and the multiplexer that reads a column's word spans two channels instead of all three; placing each pair by row left the global route 14 tracks over its capacity where the six channels' words met in the band, and this arrangement leaves 1 (run 020). The plan's 14 um left the south row's middle channel over the router's capacity (runs 005 and 006), and 18 um is the widest the west part allows. Lane 0's row lies along the north edge and lane 1's along the south edge, and the band between them holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. Every macro stays at R0 or MY, because its pins and supply stripes are on M4, which is horizontal.
+Floorplan. The FFT capture, valid and ready registers sit against the west edge, since the port leaves 256 ps of the cycle. The lanes and the slicer form one group in the west part, so the cross-lane sum and the error broadcast stay short. Each lane's six weight macros form one row of three facing pairs (MY on the left, R0 on the right) with a pin channel of 18 um, which holds the store's word registers. A column's three macros take neighbouring places in the row (the lane's first column the three western places, its second column the three eastern), so two of them share a channel and the multiplexer that reads a column's word spans two channels instead of all three; placing each pair by row left the global route 14 tracks over its capacity where the six channels' words met in the band, and this arrangement leaves 1 (run 020). The plan's 14 um left the south row's middle channel over the router's capacity (runs 005 and 006), and 18 um is the widest the west part allows. Lane 0's row lies along the north edge and lane 1's along the south edge, 0.54 um (two rows) above it: the south row's read pins lie at the foot of its macros, where only M6 crosses a macro, and the strip under the row, with the die margin, carries wires along the row on M2 to M6; it took the global route's last track of overflow away (run 024), where 1.08 um moved the overflow into the band and cost setup. The band between the rows holds the store and the output path. The output formatter sits against the east edge. The AXI block and the registers sit in the south-west near their pins. Every macro stays at R0 or MY, because its pins and supply stripes are on M4, which is horizontal.
 
 Pins. ``fft_*`` on the west edge, ``dm_*`` on the east edge, ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge, west of the lane 1 macro row.
 

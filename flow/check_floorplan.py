@@ -168,8 +168,9 @@ def main():
     weights = {name: box for name, box in boxes.items() if macros[name]["master"] == settings["weight_master"]}
     check(len(weights) == 12 and len(boxes) == 16, f"{len(weights)} weight macros of 12, {len(boxes)} macros of 16")
     north = sorted((box for box in weights.values() if box[3] >= core_y1 - row_height), key=lambda box: box[0])
-    south = sorted((box for box in weights.values() if box[1] <= core_y0 + row_height), key=lambda box: box[0])
-    check(len(north) == 6 and len(south) == 6, f"weight rows on the north edge ({len(north)}) and the south edge ({len(south)})")
+    lift = float(settings["south_row_lift"]) * dbu
+    south = sorted((box for box in weights.values() if core_y0 + lift <= box[1] <= core_y0 + lift + row_height), key=lambda box: box[0])
+    check(len(north) == 6 and len(south) == 6, f"weight rows on the north edge ({len(north)}) and {settings['south_row_lift']} um above the south edge ({len(south)})")
     for edge, row in (("north", north), ("south", south)):
         orients = [macros[name]["place"][2] for box in row for name in weights if weights[name] == box]
         check(orients == ["FN", "N"] * 3, f"{edge} row in facing pairs, MY then R0: {' '.join(orients)}")

@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--name", default="dcmb")
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--global-route", action="store_true",
+                        help="the stage ran the global router: hold it to overflow.txt")
     parser.add_argument("--gaps", type=Path, default=Path("flow/timing_gaps.txt"))
     args = parser.parse_args()
 
@@ -130,10 +132,21 @@ def main():
         else:
             faults.append(line)
 
-    # Overflow of the last global route, a track for each unit of congestion
-    congestion = args.reports / "congestion.rpt"
-    if args.routed and congestion.exists():
-        overflow = sum(int(value) for value in re.findall(r"congestion:(\d+)", congestion.read_text()))
+    # Overflow of the last global route, a track for each unit of congestion.
+    # The router writes its congestion report only where an edge is over
+    # capacity, so the route stage's overflow.txt, read from the router's
+    # log, must be there, and the larger of the two figures counts.
+    if args.global_route:
+        match = re.match(r"global route overflow: first (\d+) tracks, final (\d+) tracks$",
+                         need("overflow.txt").read_text().strip())
+        if not match:
+            print(f"check_stage: {args.reports / 'overflow.txt'} is not understood", file=sys.stderr)
+            sys.exit(2)
+        overflow = int(match.group(2))
+        congestion = args.reports / "congestion.rpt"
+        if congestion.exists():
+            overflow = max(overflow, sum(int(value) for value in
+                                         re.findall(r"congestion:(\d+)", congestion.read_text())))
         if overflow:
             line = f"global route: {overflow} tracks of overflow"
             if "global-route-overflow" in keys:

@@ -56,7 +56,7 @@ set weight_height 84.0
 set pair_width [expr {2 * $weight_width + $pin_channel}]
 set row_width [expr {3 * $pair_width + 2 * $pair_gap}]
 set row_left [snap [expr {$core_right - $row_width}] $core_left $site_width]
-set band_height [expr {$core_height - 2 * $weight_height}]
+set band_height [expr {$core_height - 2 * $weight_height - $south_row_lift}]
 puts [format "floorplan: weight rows %.2f um wide from x = %.2f, band of %.2f um between them" \
   $row_width $row_left $band_height]
 
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   if {$lane == 0} {
     set y [snap [expr {$core_top - $weight_height}] $core_bottom $row_height]
   } else {
-    set y $core_bottom
+    set y [snap [expr {$core_bottom + $south_row_lift}] $core_bottom $row_height]
   }
   set orient [expr {$half == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -111,7 +111,7 @@ puts "floorplan: $weights weight macros and $buffers buffer macros placed"
 # that the long wire from the lanes falls on the FIFO's write side with a
 # whole cycle and not on the port's 402 ps.
 set east_left [snap [expr {$core_right - $output_region_width}] $core_left $site_width]
-set band_low [expr {$core_bottom + $weight_height + $macro_halo}]
+set band_low [expr {$core_bottom + $south_row_lift + $weight_height + $macro_halo}]
 set band_high [expr {$core_top - $weight_height - $macro_halo}]
 set region [odb::dbRegion_create $block output_formatter]
 $region setRegionType INCLUSIVE

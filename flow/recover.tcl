@@ -114,6 +114,20 @@ while {[llength $queue] > 0} {
     }
   }
 }
+# A cell with an input on a clock net loads the tree, so its swap would move
+# the tree's insertion delay; the walk above misses a tree buffer that no
+# longer reaches a clock pin, which is such a cell (two of them moved the
+# tree by 0.05 ps in run 024).
+foreach name [dict keys $seen] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential]} {
+      dict set clock_cells [$inst getName] 1
+    }
+  }
+}
 puts "recover: [dict size $clock_cells] cells in the clock network keep their flavor"
 
 # Candidates: combinational and tie cells of the faster flavors

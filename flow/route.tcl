@@ -28,7 +28,10 @@ foreach inst [$block getInsts] {
 }
 
 # Global route
+# The router writes its congestion report only where a gcell edge is over
+# its capacity, so a report left by an earlier run is removed first.
 source flow/global_route.tcl
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on the global routes
@@ -51,17 +54,21 @@ if {$antennas > 0} {
 }
 
 # Detailed routing starts only from global routes without overflow, and
-# with timing nearly met. The congestion report of the last global route
-# gives the overflow, one entry for each gcell edge over its capacity. An
-# overflow that signoff/pending lists with its figure does not stop it.
+# with timing nearly met. The congestion report gives the overflow, one
+# entry for each gcell edge over its capacity; without edges over capacity
+# the router writes none, and the stage check then holds the router's own
+# congestion table in the log to zero. An overflow that signoff/pending
+# lists with its figure does not stop it.
 set overflow 0
-set congestion [open $reports/congestion.rpt]
-foreach line [split [read $congestion] \n] {
-  if {[regexp {congestion:([0-9]+)} $line -> excess]} {
-    incr overflow $excess
+if {[file exists $reports/congestion.rpt]} {
+  set congestion [open $reports/congestion.rpt]
+  foreach line [split [read $congestion] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> excess]} {
+      incr overflow $excess
+    }
   }
+  close $congestion
 }
-close $congestion
 set overflow_listed 0
 if {[file exists signoff/pending]} {
   set pending [open signoff/pending]

@@ -39,6 +39,11 @@ set pin_channel 18.0
 # too short for a tap is left between them.
 set pair_gap 2.16
 set macro_halo 1.08
+# The south row stands this far above the core's south edge, so that the
+# strip under it, with the die margin, carries wires along the row on M2
+# to M6 below the macros' read pins, where M6 alone crosses a macro (run
+# 024: the last track of overflow gone; 1.08 um moved it into the band).
+set south_row_lift 0.54
 set buffer_west_offset 24.0
 set tap_distance 25
 # Weight macros are told apart by the store's column and row, read from
@@ -116,8 +121,9 @@ set pin_via_keepout 0.2
 # routing than on the global routes.
 set route_setup_margin 10
 # Sign-off's extraction read hold 7 ps worse than the flow's at the fast
-# corner.
-set route_hold_margin 10
+# corner, and detailed routing read a buffer macro's write data 12 ps
+# worse than its global route (run 024).
+set route_hold_margin 15
 set route_slack_floor -36
 set route_time_limit 3000
 
