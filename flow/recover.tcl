@@ -9,7 +9,13 @@
 # built, and so do the registers, whose hold needs would move with them,
 # and the port buffers, which the flow keeps untouched for the port budgets.
 #
-# Slack comes from the flow's extraction at both corners.
+# Slack comes from the flow's extraction at both corners, read with the
+# flow's constraints, whose scan_en is free, and also in the functional
+# reading, with scan_en held at 0 as the functional constraints hold it.
+# In that reading the timer takes the kit's conditional full-adder arcs,
+# which make some lane paths slower at SS (runs 022 and 024), so a cell is
+# swapped only where both readings leave the floor through it, and the
+# functional worst setup may not fall under its floor either.
 
 source flow/corners.tcl
 source flow/logic_netlist.tcl
@@ -72,6 +78,16 @@ proc output_slew {inst} {
     }
   }
   return $worst
+}
+
+# The functional reading: the flow's constraints with scan_en held at 0,
+# which is all that the functional constraints add to them.
+proc functional_reading {on} {
+  if {$on} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 proc electrical_violations {} {
@@ -149,6 +165,17 @@ foreach inst [$block getInsts] {
 }
 puts "recover: [llength $candidates] candidates, $kept_registers registers left as they are"
 
+# Slack through each candidate in the functional reading, read once before
+# any swap; a candidate under the floor there keeps its flavor.
+functional_reading 1
+set functional_before [worst_setup]
+set functional_slack [dict create]
+foreach candidate $candidates {
+  set inst [lindex $candidate 0]
+  dict set functional_slack [$inst getName] [output_slack $inst]
+}
+functional_reading 0
+
 set setup_before [worst_setup]
 set hold_before [worst_hold]
 set electrical_before [electrical_violations]
@@ -164,10 +191,16 @@ set swapped 0
 set swapped_from [dict create]
 set kept 0
 set refused_slew 0
+set kept_functional 0
 foreach candidate [lsort -real -decreasing -index 3 $candidates] {
   lassign $candidate inst base flavor slack
   if {$slack < $floor} {
     incr kept
+    continue
+  }
+  if {[dict get $functional_slack [$inst getName]] < $floor} {
+    incr kept
+    incr kept_functional
     continue
   }
   set old [$inst getMaster]
@@ -226,30 +259,58 @@ proc path_neighbours {delay} {
   }
   return [lsort -unique $names]
 }
+# One give-back pass: while the worst setup slack lies under setup_limit
+# or the worst hold slack under hold_limit, the worst such path gives back
+# its swaps. Returns the rounds taken.
+proc give_back {setup_limit hold_limit reading} {
+  global block swapped_from taken_back swapped kept log
+  for {set round 0} {$round < 100} {incr round} {
+    set setup_now [worst_setup]
+    set hold_now [worst_hold]
+    if {$setup_now >= $setup_limit - 0.05 && $hold_now >= $hold_limit - 0.05} break
+    set delay [expr {$setup_now < $setup_limit - 0.05 ? "max" : "min"}]
+    set given 0
+    foreach name [path_neighbours $delay] {
+      if {![dict exists $swapped_from $name]} continue
+      set inst [$block findInst $name]
+      set old [dict get $swapped_from $name]
+      puts $log [format "%s %s -> %s taken back (%s path, %s reading)" $name [[$inst getMaster] getName] \
+                   [$old getName] $delay $reading]
+      $inst swapMaster $old
+      dict unset swapped_from $name
+      incr given
+    }
+    if {$given == 0} break
+    incr taken_back $given
+    incr swapped -$given
+    incr kept $given
+  }
+  return $round
+}
 set taken_back 0
 set log [open $reports/recover_swaps.txt a]
-for {set round 0} {$round < 100} {incr round} {
-  set setup_now [worst_setup]
-  set hold_now [worst_hold]
-  if {$setup_now >= $limit - 0.05 && $hold_now >= $hold_before - 0.05} break
-  set delay [expr {$setup_now < $limit - 0.05 ? "max" : "min"}]
-  set given 0
-  foreach name [path_neighbours $delay] {
-    if {![dict exists $swapped_from $name]} continue
-    set inst [$block findInst $name]
-    set old [dict get $swapped_from $name]
-    puts $log [format "%s %s -> %s taken back (%s path)" $name [[$inst getMaster] getName] [$old getName] $delay]
-    $inst swapMaster $old
-    dict unset swapped_from $name
-    incr given
-  }
-  if {$given == 0} break
-  incr taken_back $given
-  incr swapped -$given
-  incr kept $given
-}
+set rounds [give_back $limit $hold_before flow]
+puts "recover: $taken_back swaps taken back round the worst paths in $rounds rounds"
+
+# The functional reading: its worst setup may not fall under the floor, or
+# under its value before recovery where that lay lower. Giving back only
+# restores flavors that the flow's reading had before, and that reading
+# is judged again after it.
+functional_reading 1
+set functional_limit [expr {min($functional_before, $floor)}]
+set given_before $taken_back
+set rounds [give_back $functional_limit -1e6 functional]
+functional_reading 0
+puts [format "recover: functional reading: %d candidates kept under the floor, %d swaps taken back in %d rounds" \
+        $kept_functional [expr {$taken_back - $given_before}] $rounds]
+set given_before $taken_back
+set rounds [give_back $limit $hold_before flow]
+puts "recover: [expr {$taken_back - $given_before}] more swaps taken back in the flow's reading in $rounds rounds"
 close $log
-puts "recover: $taken_back swaps taken back round the worst paths in $round rounds"
+functional_reading 1
+set functional_after [worst_setup]
+functional_reading 0
+puts [format "recover: functional reading: worst setup %.2f ps before, %.2f ps after" $functional_before $functional_after]
 
 set setup_after [worst_setup]
 set hold_after [worst_hold]
@@ -262,6 +323,10 @@ puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps, %d slew, 
 # it was above, nor any hold slack at all, nor add an electrical violation.
 if {$setup_after < $limit - 0.05 || $hold_after < $hold_before - 0.05} {
   puts "recover: ERROR worst slack fell: setup $setup_after against $limit, hold $hold_after against $hold_before"
+  exit 1
+}
+if {$functional_after < $functional_limit - 0.05} {
+  puts "recover: ERROR functional worst setup fell: $functional_after against $functional_limit"
   exit 1
 }
 if {$electrical_after > $electrical_before} {
