@@ -153,6 +153,18 @@ foreach entry $macro_clocks {
     $iterm connect $net
     continue
   }
+  # The nearest leaf that carries no macro yet: two macro pins on one leaf
+  # stretched it over both macros, and its far register clock pin read
+  # 62 ps at typical against the limit of 60 (run 024).
+  set free {}
+  foreach leaf $leaves {
+    if {![dict exists $macro_leaves [$leaf getName]]} {
+      lappend free $leaf
+    }
+  }
+  if {[llength $free] > 0} {
+    set leaves $free
+  }
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set best ""
   foreach leaf $leaves {

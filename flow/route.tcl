@@ -39,6 +39,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+# Setup again in the functional reading: with scan_en held at 0, as the
+# functional constraints hold it, the timer takes the kit's conditional
+# full-adder arcs, which read some lane paths slower than the flow's
+# constraints do (runs 022 and 024).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -171,19 +171,18 @@ dict for {root flops} $domains {
 }
 
 # Chain ends
-# The flop nearest the scan_out pin goes last, so that the port's half cycle
-# of its chain's clock is not spent on wire.
+# The flop nearest the scan_in pin goes first and the flop nearest the
+# scan_out pin last, so that neither port's budget is spent on wire: with
+# only the last flop chosen, chain 10 began in the weight store, about
+# 200 um from its pin, and its scan_in path set the worst setup (run 024).
 set synchronizers [concat [dict keys $follower] $followers]
-set index 0
-set ended {}
-foreach chain $chains {
-  lassign $chain root members
-  set pin [[$block findBTerm "scan_out\[$index\]"] getBBox]
+proc nearest_to_pin {block members port skip} {
+  set pin [[$block findBTerm $port] getBBox]
   set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set nearest ""
   foreach inst $members {
-    if {[$inst getName] in $synchronizers} continue
+    if {[$inst getName] in $skip} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -191,9 +190,21 @@ foreach chain $chains {
       set nearest_distance $distance
     }
   }
-  if {$nearest ne ""} {
-    set position [lsearch -exact $members $nearest]
-    set members [concat [lreplace $members $position $position] [list $nearest]]
+  return $nearest
+}
+set index 0
+set ended {}
+foreach chain $chains {
+  lassign $chain root members
+  set head [nearest_to_pin $block $members "scan_in\[$index\]" $synchronizers]
+  if {$head ne ""} {
+    set position [lsearch -exact $members $head]
+    set members [concat [list $head] [lreplace $members $position $position]]
+  }
+  set tail [nearest_to_pin $block [lrange $members 1 end] "scan_out\[$index\]" $synchronizers]
+  if {$tail ne ""} {
+    set position [lsearch -exact $members $tail]
+    set members [concat [lreplace $members $position $position] [list $tail]]
   }
   lappend ended [list $root $members]
   incr index
