@@ -56,9 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # Delay buffers
-# Each buffer is put just outside the macro edge that holds its pin, so the
-# long wire stays on the driver's net and the new net is short. BUFx2 is
-# the slowest buffer that the flow's cell list allows.
+# Each buffer in front of a macro pin is put just outside the macro edge
+# that holds the pin, so the long wire stays on the driver's net and the
+# new net is short. BUFx2 is the slowest buffer that the flow's cell list
+# allows.
 set hold_buffer BUFx2_ASAP7_75t_R
 set buffer_offset 2.0
 global_route -start_incremental
@@ -72,10 +73,13 @@ foreach pin $pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {[$inst getOrient] eq "MY"} {
-    set x [expr {$x + $buffer_offset}]
-  } else {
-    set x [expr {$x - $buffer_offset}]
+  # A register's buffer starts at its pin, and legalization finds it a site.
+  if {[[$inst getMaster] isBlock]} {
+    if {[$inst getOrient] eq "MY"} {
+      set x [expr {$x + $buffer_offset}]
+    } else {
+      set x [expr {$x - $buffer_offset}]
+    }
   }
   insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -location [list $x $y] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
