@@ -53,11 +53,11 @@ stages). ``make signoff`` ends with it.
        as sign-off does with one corner loaded, so a top needs no helper.
        The written files carry no comments: the reasons for the exceptions
        are in the constraints above. Read back at SS on the recovered
-       layout of commit 7eb0a91 (run 020) with the flow's parasitics
+       layout of commit 95226bd (run 024) with the flow's parasitics
        (flow/sdc_readback.tcl), the resolved functional file and the
-       original gave the same worst setup and hold slack (24.5 and
-       10.6 ps) and the same slack on a path from ``fft_data[5]``
-       (53.5 ps). The fast and shift files were not read back.
+       original gave the same worst setup and hold slack (16.8 and
+       25.6 ps) and the same slack on a path from ``fft_data[5]``
+       (30.6 ps). The fast and shift files were not read back.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``
@@ -88,7 +88,7 @@ two are timed as synchronous, so the top must deliver both clocks with
 their edges aligned at the block's pins within the uncertainty of the
 constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
 ``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
-parasitics (``make clock-tree``, run 020), the late arrival at the
+parasitics (``make clock-tree``, run 024 on the layout of 95226bd), the late arrival at the
 register and macro clock pins is:
 
 .. list-table::
@@ -100,24 +100,25 @@ register and macro clock pins is:
      - Skew
    * - ``clk``, SS
      - 20,632
-     - 283.5 / 303.8 / 355.3 ps
-     - 71.8 ps
+     - 328.7 / 342.7 / 374.8 ps
+     - 46.1 ps
    * - ``clk``, FF
      - 20,632
-     - 170.1 / 190.6 / 226.0 ps
-     - 55.9 ps
+     - 203.6 / 215.0 / 238.6 ps
+     - 35.0 ps
    * - ``axi_clk``, SS
      - 96
-     - 351.1 / 352.5 / 353.5 ps
-     - 2.4 ps
+     - 409.3 / 410.2 / 410.9 ps
+     - 1.7 ps
    * - ``axi_clk``, FF
      - 96
-     - 197.1 / 198.7 / 199.6 ps
-     - 2.5 ps
+     - 229.1 / 230.1 / 230.9 ps
+     - 1.8 ps
 
-``axi_clk`` has 16 buffers ahead of its tree so that its registers meet
-``clk``'s mean arrival. The top balances the two clocks at the pins, not
-inside the block.
+``axi_clk`` has 18 buffers ahead of its tree so that its registers meet
+``clk``'s mean arrival at the fast corner, where hold between the two
+is decided; at the slow corner they arrive later than ``clk``'s. The top
+balances the two clocks at the pins, not inside the block.
 
 Both resets are asynchronous at the pins, active low, and synchronized
 inside on their own clock. Each must be held low for at least 8 cycles of
@@ -126,7 +127,9 @@ its own clock (GUZHENG-DCMB interface, Ports).
 Test
 ----
 
-Full scan with 16 chains, stitched by location. Chains 0 to 14 hold the
+Full scan with 16 chains, stitched by location, each starting at the flop
+nearest its ``scan_in`` pin and ending at the flop nearest its
+``scan_out`` pin. Chains 0 to 14 hold the
 ``clk`` flops, about 1,375 each, and chain 15 the 96 flops of the AXI front
 end on ``axi_clk``. Shift runs with ``scan_en`` high and every clock at
 5 ns. The chains invert, since the kit's scan flop has only an inverted
@@ -148,31 +151,32 @@ Known limits
   either way at SS and FF, and power, IR drop and leakage rest on that
   typical view, so those figures are estimates.
 - The timing models are written by the layout tool from the block's own
-  constraints. In the models the smallest clock-to-output is 393.9 ps at
-  SS and 232.7 ps at FF, and the minimum period of ``clk`` is 706.9 ps
-  and 419.9 ps (run 020). A top that drives an input with less than the
-  minimum input delay of the constraints, or delivers the clocks with
+  constraints. In the models the smallest clock-to-output is 417.1 ps at
+  SS and 249.4 ps at FF, and the minimum period of ``clk`` is 715.6 ps
+  and 423.3 ps (run 024, layout of 95226bd). A top that drives an input
+  with less than the minimum input delay of the constraints, or delivers
+  the clocks with
   more skew between the pins than the 10 ps of hold uncertainty, should
   time the block flat with the SPEF rather than trust the models for
   hold.
-- Timed flat, the block's internal hold depends on which arcs of the
+- Timed flat, the block's internal timing depends on which arcs of the
   kit's full adder (FAx1) the timer takes. Sign-off reads the block's
-  worst hold at FF as 8.7 ps, from ``s_axi_wdata[17]`` to its AXI
-  register, its worst output hold as 46.1 ps, and between its own
-  registers and macros 8.8 ps (a lane 1 gradient register; run 020).
-  The layout tool's timer, under the functional constraints, whose case
-  analysis holds ``scan_en`` at 0, takes the full adders' conditional
-  arcs, several of which have negative delay at FF, and then reads
-  less on the ends of bits 33 to 36 of the lanes' power and sample
-  stages (``stage_b_power``, ``stage_b_real``, ``stage_b_imag``): at
-  ``g_lane[1].u_lane.stage_b_power[34]`` 2.3 ps with the hand-off SPEF
-  and 0.9 ps with sign-off's own FF parasitics, where sign-off reads
-  63.1 ps, and 11 such ends under 10 ps. Its worst setup at SS under the
-  same constraints is 24.5 ps with the hand-off SPEF and 21.9 ps with
-  sign-off's parasitics, against sign-off's 27.7 ps (run 022). All of
-  these are positive, but a top whose flat timing reads hold a few
-  picoseconds worse than the block alone, and takes the conditional
-  arcs, would see those ends miss. Padding them in the block was tried
-  and cost up to 32 ps of setup on the same ends (run 022), so it was
-  not done; a top that times them so should pad the D pins listed in
-  run 022's record, where setup at SS has 36 ps or more.
+  worst hold at FF as 6.5 ps, from ``scan_in[3]`` to the head of scan
+  chain 3, its worst output hold as 45.8 ps, and between its own
+  registers and macros 9.5 ps (``u_input.buf_data[57]`` to lane 1's low
+  buffer macro); its worst setup at SS is 21.0 ps (run 024, commit
+  95226bd). The layout tool's timer, under the functional constraints,
+  whose case analysis holds ``scan_en`` at 0, takes the full adders'
+  conditional arcs, several of which have negative delay at FF, and then
+  reads less on the ends of bits 33 to 36 of the lanes' sample and power
+  stages (``stage_b_real``, ``stage_b_imag``, ``stage_b_power``): hold at
+  FF 4.3 ps with the hand-off SPEF and 2.7 ps with sign-off's own
+  parasitics, both at ``g_lane[1].u_lane.stage_b_real[33]``, with 10 and
+  16 such ends under 10 ps. Its worst setup at SS under the same
+  constraints is 16.8 ps with the hand-off SPEF and 17.3 ps with
+  sign-off's parasitics. The flow repairs setup in that reading as well,
+  the leakage recovery keeps it above its floor, and the hold ECO pads the
+  three ends that it read negative (run 024). All of these readings are
+  positive, but a top whose flat timing reads hold a few picoseconds
+  worse than the block alone, and takes the conditional arcs, would see
+  those ends miss; the list with their setup is in run 024's record.

@@ -52,3 +52,16 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022-full-adder-arcs-last-track,2026-12-22,e88a9c1,route (south row turned over to R180 and MX; setup on the global routes; not adopted),7.0,,,14,,,
 022-full-adder-arcs-last-track,2026-12-22,bf3a56d,route (M6 straps 0.160 um wide; setup on the global routes; not adopted),9.7,,,1,,,
 023-release-signoff,2026-12-22,827ee6b,signoff --release on the recover stage (SIGNOFF PASS),27.7,0.0,8.7,1,0,49734,91937
+024-south-row-lift,2026-12-22,2bcc81d,route (south row 1.08 um above the core's edge; setup on the global routes; not adopted),1.8,,,4,,,
+024-south-row-lift,2026-12-22,2bcc81d,route (south row 0.54 um above the core's edge; route hold margin 10 ps; stage check failed on hold at FF; not adopted),17.9,,-2.3,0,0,,
+024-south-row-lift,2026-12-22,2bcc81d,route (south row 0.54 um above the core's edge; route hold margin 15 ps; setup on the global routes),9.4,0.0,12.5,0,0,,
+024-south-row-lift,2026-12-22,2bcc81d,recover (as above; stopped: worst setup fell 0.06 ps through two clock tree buffers),16.8,,9.4,0,,,
+024-south-row-lift,2026-12-22,eba4d75,signoff --only slack and electrical on the recover stage (PARTIAL; both passed),9.35,,10.5,0,,49739,
+024-south-row-lift,2026-12-22,8f8e411,recover (recovery also judged in the functional reading; flow's extraction),16.86,,9.44,0,,49739,
+024-south-row-lift,2026-12-22,8f8e411,signoff --record on the recover stage (SIGNOFF FAIL: clock slew 62.1 ps at TT; figures not kept),9.35,0.0,10.5,0,0,,
+024-south-row-lift,2026-12-22,8f8e411,signoff --only slack electrical clocks (tree leaves for 40 ps; slack failed at scan_in[10]; not adopted),-4.6,,,0,,,
+024-south-row-lift,2026-12-22,8f8e411,signoff --only slack electrical clocks (each weight macro on a leaf of its own; slack failed at scan_in[11]; not adopted),-1.2,,,0,,,
+024-south-row-lift,2026-12-22,8f8e411,signoff --only slack electrical clocks (macro leaves and functional setup repair at route; all three passed),12.0,,8.9,0,,,
+024-south-row-lift,2026-12-22,8f8e411,route (macro leaves; functional setup repair; chain heads; leaves for 40 ps; stage check failed on setup; not adopted),-0.1,,,0,,,
+024-south-row-lift,2026-12-22,75a7098,signoff --only slack electrical clocks (macro leaves; functional setup repair; chain heads; all three passed),21.0,,6.5,0,,,
+024-south-row-lift,2026-12-22,95226bd,signoff --record on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49682,91583
