@@ -314,3 +314,6 @@ Not done: the 18 ps of setup that the first lifted layout gave up against
 run 023 came back only in part (+21.0 ps on 75a7098's layout against
 +27.7 ps). The functional readings of the lanes' full-adder ends remain
 timer-dependent (doc/integration.rst, Known limits).
+
+``.ci/run`` passed on a clean clone of 982c233, which holds this record,
+with an empty HOME in 511 s; its route stage read no overflow.
