@@ -65,3 +65,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024-south-row-lift,2026-12-22,8f8e411,route (macro leaves; functional setup repair; chain heads; leaves for 40 ps; stage check failed on setup; not adopted),-0.1,,,0,,,
 024-south-row-lift,2026-12-22,75a7098,signoff --only slack electrical clocks (macro leaves; functional setup repair; chain heads; all three passed),21.0,,6.5,0,,,
 024-south-row-lift,2026-12-22,95226bd,signoff --record on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49682,91583
+025-release-signoff,2026-12-22,982c233,signoff --release on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49682,91583
