@@ -240,7 +240,7 @@ signoff:
 	$(MAKE) recover
 	status=0; \
 	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=recover $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	for check in xprop scan utilization vt-mix leakage clock-tree handoff; do $(MAKE) $$check || status=1; done; \
+	for check in xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest handoff; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:

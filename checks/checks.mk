@@ -6,7 +6,7 @@ CHECKS := build/checks
 MACRO_MODELS := rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
 CELL_MODELS := $(CHECKS)/cells/cells.f
 
-.PHONY: xprop scan utilization vt-mix leakage clock-tree check-selftest
+.PHONY: xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest check-selftest
 
 # Kit cell models under the LVT and SLVT names, for the netlist runs
 $(CELL_MODELS): checks/cell_models.py
@@ -60,6 +60,37 @@ clock-tree: $(BUILD)/recover/checked
 	    || { tail -5 $(CHECKS)/clock_tree/$$corner.log; exit 1; }; \
 	  grep '^clock_tree' $(CHECKS)/clock_tree/$$corner.log || exit 1; \
 	done
+
+# The layout tool's timer under the functional constraints on the recovered
+# layout, with sign-off's parasitics of the same build: build/signoff, as
+# make signoff leaves it, or FUNCTIONAL_SPEF=FOLDER. Hold at FF first, then
+# setup at SS with the setup of the ends that the hold reading listed.
+FUNCTIONAL_SPEF ?= build/signoff/parasitics
+FUNCTIONAL := $(CHECKS)/functional
+functional_timing = CORNER=$(1) IN=$(BUILD)/recover/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \
+	  ENDS=$(4) OUT=$(5) $(LAYOUT) checks/functional_timing.tcl > $(5:.txt=.log) 2>&1
+
+functional-timing: $(BUILD)/recover/checked
+	@mkdir -p $(FUNCTIONAL)
+	test -s $(FUNCTIONAL_SPEF)/FF.spef && test -s $(FUNCTIONAL_SPEF)/SS.spef
+	status=0; \
+	$(call functional_timing,fast,FF,$(FUNC_SDC),,$(FUNCTIONAL)/hold_ff.txt) || status=1; \
+	grep '^functional_timing' $(FUNCTIONAL)/hold_ff.log || { tail -5 $(FUNCTIONAL)/hold_ff.log; status=1; }; \
+	$(call functional_timing,slow,SS,$(FUNC_SDC),$(FUNCTIONAL)/hold_ff.txt,$(FUNCTIONAL)/setup_ss.txt) || status=1; \
+	grep '^functional_timing' $(FUNCTIONAL)/setup_ss.log || { tail -5 $(FUNCTIONAL)/setup_ss.log; status=1; }; \
+	cat $(FUNCTIONAL)/hold_ff.txt $(FUNCTIONAL)/setup_ss.txt; \
+	exit $$status
+
+# The same check seen to fail: the functional constraints with 30 ps of
+# hold uncertainty and 60 ps of setup uncertainty on clk, on the same layout
+functional-timing-selftest: $(BUILD)/recover/checked
+	@mkdir -p $(FUNCTIONAL)/bad
+	{ cat $(FUNC_SDC); echo 'set_clock_uncertainty -hold 30 [get_clocks clk]'; \
+	  echo 'set_clock_uncertainty -setup 60 [get_clocks clk]'; } > $(FUNCTIONAL)/bad/dcmb_func.sdc
+	! $(call functional_timing,fast,FF,$(FUNCTIONAL)/bad/dcmb_func.sdc,,$(FUNCTIONAL)/bad/hold_ff.txt)
+	grep '^functional_timing corner=fast hold_between_registers_ps=-.* FAIL$$' $(FUNCTIONAL)/bad/hold_ff.log
+	! $(call functional_timing,slow,SS,$(FUNCTIONAL)/bad/dcmb_func.sdc,,$(FUNCTIONAL)/bad/setup_ss.txt)
+	grep '^functional_timing corner=slow setup_ps=-.* FAIL$$' $(FUNCTIONAL)/bad/setup_ss.log
 
 # Each check seen to fail: generated inputs, a netlist with two scan inputs
 # crossed, and RTL whose AXI reset no longer clears busy
