@@ -339,7 +339,7 @@ Clock tree. The macros' clock pins are on the register tree, each weight macro o
 
 Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and ``axi_clk``. The 20,500 flops on ``clk`` form chains 0 to 14 of about 1,360 flops each, and the 96 flops of the AXI front end form chain 15 on ``axi_clk``, which is as long as that domain allows. Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, so that neither port's budget is spent on wire (a chain that began in the weight store set the worst setup, run 024), and the ends of chain 15 are timed on ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge.
 
-ECO stages. After fill, two scripted stages change the routed database and nothing else. The hold ECO puts a delay buffer in front of each macro pin that sign-off found short of hold, and of the three register pins after the lanes' full adders whose hold the layout tool reads negative under the functional constraints (run 024). The leakage recovery then moves combinational and tie cells from SLVT and LVT to RVT, or SLVT cells to LVT where RVT is too slow, wherever the setup slack through the cell stays at 30 ps or more on the flow's extraction, both with ``scan_en`` free and with it held at 0 as in the functional mode, and the slew on the cell's nets stays at 300 ps or less (20 ps inside the kit's 320 ps limit), and fills the gaps again. The flavors of a cell share its outline, pins and wiring and differ only in the implant layers, so the recovery changes no wire. The clock network, the registers and the port buffers keep their flavors, so the tree's skew and the registers' hold needs stay as built. The recovered layout is the one signed off and handed over, and sign-off holds it to the finished layout (cells, places, clock tree, pins and outline).
+ECO stages. After fill, two scripted stages change the routed database and nothing else. The hold ECO puts a delay buffer in front of each macro pin that sign-off found short of hold, and of fifteen register pins after the lanes' full adders: the three whose hold the layout tool reads negative under the functional constraints (run 024), and twelve more that it reads under 10 ps of hold where a buffer still leaves 17 ps of setup (run 026). The leakage recovery then moves combinational and tie cells from SLVT and LVT to RVT, or SLVT cells to LVT where RVT is too slow, wherever the setup slack through the cell stays at 30 ps or more on the flow's extraction, both with ``scan_en`` free and with it held at 0 as in the functional mode, and the slew on the cell's nets stays at 300 ps or less (20 ps inside the kit's 320 ps limit), and fills the gaps again. The flavors of a cell share its outline, pins and wiring and differ only in the implant layers, so the recovery changes no wire. The clock network, the registers and the port buffers keep their flavors, so the tree's skew and the registers' hold needs stay as built. The recovered layout is the one signed off and handed over, and sign-off holds it to the finished layout (cells, places, clock tree, pins and outline).
 
 Stage checks. Every layout stage ends with a check of its reports (flow/check_stage.py) that stops the flow on a constraint that matches nothing, an unconstrained endpoint not listed with its reason in the flow's timing gaps, an illegal macro, an unconnected supply or an unrouted net. On a routed stage it also stops on negative slack at either corner, on a slew, capacitance or fanout violation, on global-route overflow (read from the router's log, since the router writes no congestion report without overflow) and on a router violation, unless signoff/pending lists the item with its figure. Before routing, slack and electrical figures rest on estimated wires and are printed, not judged.
 
