@@ -88,7 +88,7 @@ two are timed as synchronous, so the top must deliver both clocks with
 their edges aligned at the block's pins within the uncertainty of the
 constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
 ``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
-parasitics (``make clock-tree``, run 024 on the layout of 95226bd), the late arrival at the
+parasitics (``make clock-tree``, run 026 on the layout of a7dc186, the same figures as run 024), the late arrival at the
 register and macro clock pins is:
 
 .. list-table::
@@ -153,7 +153,7 @@ Known limits
 - The timing models are written by the layout tool from the block's own
   constraints. In the models the smallest clock-to-output is 417.1 ps at
   SS and 249.4 ps at FF, and the minimum period of ``clk`` is 715.6 ps
-  and 423.3 ps (run 024, layout of 95226bd). A top that drives an input
+  and 423.3 ps (run 024, layout of 95226bd; run 026 read the same clock-to-output on the layout of a7dc186). A top that drives an input
   with less than the minimum input delay of the constraints, or delivers
   the clocks with
   more skew between the pins than the 10 ps of hold uncertainty, should
@@ -164,19 +164,32 @@ Known limits
   worst hold at FF as 6.5 ps, from ``scan_in[3]`` to the head of scan
   chain 3, its worst output hold as 45.8 ps, and between its own
   registers and macros 9.5 ps (``u_input.buf_data[57]`` to lane 1's low
-  buffer macro); its worst setup at SS is 21.0 ps (run 024, commit
-  95226bd). The layout tool's timer, under the functional constraints,
+  buffer macro); its worst setup at SS is 21.0 ps (run 026, commit
+  a7dc186). The layout tool's timer, under the functional constraints,
   whose case analysis holds ``scan_en`` at 0, takes the full adders'
   conditional arcs, several of which have negative delay at FF, and then
-  reads less on the ends of bits 33 to 36 of the lanes' sample and power
-  stages (``stage_b_real``, ``stage_b_imag``, ``stage_b_power``): hold at
-  FF 4.3 ps with the hand-off SPEF and 2.7 ps with sign-off's own
-  parasitics, both at ``g_lane[1].u_lane.stage_b_real[33]``, with 10 and
-  16 such ends under 10 ps. Its worst setup at SS under the same
-  constraints is 16.8 ps with the hand-off SPEF and 17.3 ps with
-  sign-off's parasitics. The flow repairs setup in that reading as well,
-  the leakage recovery keeps it above its floor, and the hold ECO pads the
-  three ends that it read negative (run 024). All of these readings are
-  positive, but a top whose flat timing reads hold a few picoseconds
-  worse than the block alone, and takes the conditional arcs, would see
-  those ends miss; the list with their setup is in run 024's record.
+  reads less on the ends of bits 33 to 36 of the lanes' sample stage
+  (``stage_b_real``, ``stage_b_imag``). With sign-off's parasitics
+  (``make functional-timing``) it reads hold at FF of 7.4 ps at
+  ``g_lane[1].u_lane.stage_b_real[34]``, with 4 ends between registers
+  under 10 ps, and setup at SS of 17.3 ps; with the hand-off SPEF, hold of
+  8.8 ps (one end under 10 ps, lane 1's low buffer macro pin
+  ``wdata_in[57]``) and setup of 17.0 ps. The flow repairs setup in that
+  reading as well, the leakage recovery keeps it above its floor, and
+  the hold ECO puts a buffer in front of fifteen of those ends (runs 024
+  and 026). The remaining four are left as they are, since a buffer
+  there costs 30 to 40 ps of setup in the same reading (a buffer on the
+  last unpadded end set the block's worst setup at 7.5 ps). All of these
+  readings are positive, but a top whose flat timing reads hold a few
+  picoseconds worse than the block alone, and takes the conditional
+  arcs, would see those ends miss first. They are, with their setup in
+  the same reading:
+
+  .. code-block:: text
+
+     g_lane[1].u_lane.stage_b_real[34]   hold 7.4 ps   setup 51.7 ps
+     g_lane[0].u_lane.stage_b_imag[34]   hold 8.9 ps   setup 31.8 ps (buffered)
+     g_lane[0].u_lane.stage_b_imag[33]   hold 9.0 ps   setup 46.0 ps (buffered)
+     g_lane[0].u_lane.stage_b_imag[35]   hold 9.6 ps   setup 26.8 ps (buffered)
+
+  (run 026, commit a7dc186).
