@@ -177,9 +177,10 @@ Known limits
   ``wdata_in[57]``) and setup of 17.0 ps. The flow repairs setup in that
   reading as well, the leakage recovery keeps it above its floor, and
   the hold ECO puts a buffer in front of fifteen of those ends (runs 024
-  and 026). The remaining four are left as they are, since a buffer
-  there costs 30 to 40 ps of setup in the same reading (a buffer on the
-  last unpadded end set the block's worst setup at 7.5 ps). All of these
+  and 026). Of the four ends still under 10 ps, three carry such a buffer
+  and one has none, since a buffer costs 30 to 40 ps of setup there in
+  the same reading (a buffer on that end set the block's worst setup at
+  7.5 ps). All of these
   readings are positive, but a top whose flat timing reads hold a few
   picoseconds worse than the block alone, and takes the conditional
   arcs, would see those ends miss first. They are, with their setup in

@@ -66,6 +66,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024-south-row-lift,2026-12-22,75a7098,signoff --only slack electrical clocks (macro leaves; functional setup repair; chain heads; all three passed),21.0,,6.5,0,,,
 024-south-row-lift,2026-12-22,95226bd,signoff --record on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49682,91583
 025-release-signoff,2026-12-22,982c233,signoff --release on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49682,91583
-026-functional-hold-eco,2026-12-22,41aaefc,recover (hold ECO on all 16 functional ends under 10 ps; functional setup +7.5 ps; not adopted),,,,0,,,
+026-functional-hold-eco,2026-12-22,41aaefc,recover (hold ECO on all 16 functional ends under 10 ps; functional setup +7.5 ps; not adopted),,,,,,,
 026-functional-hold-eco,2026-12-22,a7dc186,signoff --only slack electrical clocks (15 ends padded; all three passed),21.0,,6.5,0,,,
 026-functional-hold-eco,2026-12-22,a7dc186,signoff --record on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49683,91595
