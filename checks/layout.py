@@ -282,3 +282,10 @@ def read_netlist(path, connections=False):
     if modules != 1:
         raise InputError(f"{path}: {modules} modules, a flat netlist has one")
     return (instances, assigns) if connections else instances
+
+
+def design_instances(path):
+    """Instances of a DEF or a flat Verilog netlist (.v, .v.gz, .sv) as (name, master)."""
+    if path.endswith((".v", ".v.gz", ".sv")):
+        return read_netlist(path)
+    return [(name, master) for name, master, _ in read_def(path)["components"]]

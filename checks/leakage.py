@@ -10,8 +10,8 @@ import sys
 import tempfile
 from pathlib import Path
 
-from layout import (CELL_SUFFIX, FLAVOR, ROOT, InputError, default_lefs, open_text, read_def, read_lefs,
-                    read_netlist, scratch_folder, selftest_case)
+from layout import (CELL_SUFFIX, FLAVOR, ROOT, InputError, default_lefs, design_instances, open_text, read_lefs,
+                    scratch_folder, selftest_case)
 
 UNITS_W = {"1pW": 1e-12, "10pW": 1e-11, "100pW": 1e-10, "1nW": 1e-9, "10nW": 1e-8, "100nW": 1e-7,
            "1uW": 1e-6, "10uW": 1e-5, "100uW": 1e-4, "1mW": 1e-3, "1W": 1.0}
@@ -100,10 +100,7 @@ def main():
     try:
         masters, _ = read_lefs(args.lef or default_lefs())
         leakage = cell_leakage(args.lib or typical_libraries())
-        if args.design.endswith((".v", ".v.gz", ".sv")):
-            instances = read_netlist(args.design)
-        else:
-            instances = [(name, master) for name, master, _ in read_def(args.design)["components"]]
+        instances = design_instances(args.design)
 
         # Taps, fill and decap have no Liberty view in the kit.
         totals = {"rvt": 0.0, "lvt": 0.0, "slvt": 0.0, "macros": 0.0}

@@ -6,7 +6,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-from layout import (CELL_SUFFIX, FLAVOR, InputError, default_lefs, read_def, read_lefs, read_netlist, scratch_folder,
+from layout import (CELL_SUFFIX, FLAVOR, InputError, default_lefs, design_instances, read_lefs, scratch_folder,
                     selftest_case)
 
 # Product mix of the specification (Budgets)
@@ -51,10 +51,7 @@ def main():
 
     try:
         masters, _ = read_lefs(args.lef or default_lefs())
-        if args.design.endswith((".v", ".v.gz", ".sv")):
-            instances = read_netlist(args.design)
-        else:
-            instances = [(name, master) for name, master, _ in read_def(args.design)["components"]]
+        instances = design_instances(args.design)
         flavors, excluded = count(instances, masters)
     except (InputError, OSError, ValueError) as error:
         print(f"vt_mix ERROR {error}")
