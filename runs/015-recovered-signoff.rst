@@ -136,8 +136,9 @@ from ``make clock-tree`` on the same layout and its extracted parasitics):
      - 207.1 ps, 1.5 ps
 
 Static IR drop 1.50% on VDD and 1.45% on VSS (limit 3%); power 100.7 mW
-at TT on the workload; clock slew at TT 36.5 ps (limit 60 ps); DRC 258
-rules run, no marker; LVS, routing, equivalence and frozen (no change to
+at TT on the workload; clock slew at TT 36.5 ps (limit 60 ps); DRC passed
+on the deck's 258 rules (the markers of rules that sign-off does not
+judge were not counted in this run); LVS, routing, equivalence and frozen (no change to
 ports, clock tree, logic, placement, pins or outline against the finished
 layout) pass; coverage 99.8% of lines and branches; mutants 30 of 30 and
 19 of 20. The power, IR and macro timing figures rest on the macros'
