@@ -337,7 +337,7 @@ The drops are taken at 6 uA/um2 and add up to about 8 mV, against 21 mV (3%), wi
 
 Clock tree. The macros' clock pins are on the register tree, each weight macro on the nearest leaf that carries no other macro, with a stronger leaf driver: a weight macro's clock pin loads as much as 40 register clock pins, and two on one leaf stretched it over both macros and left a register clock pin at 62 ps at typical, over the kit's 60 ps (run 024). Registers on FFT and demapper port paths stay within 30 ps of the mean clock arrival.
 
-Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and ``axi_clk``. The 20,500 flops on ``clk`` form chains 0 to 14 of about 1,360 flops each, and the 96 flops of the AXI front end form chain 15 on ``axi_clk``, which is as long as that domain allows. Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, so that neither port's budget is spent on wire (a chain that began in the weight store set the worst setup, run 024), and the ends of chain 15 are timed on ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge.
+Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and ``axi_clk``. The 20,500 flops on ``clk`` form chains 0 to 14 of about 1,360 flops each, and the 96 flops of the AXI front end form chain 15 on ``axi_clk``, which is as long as that domain allows. Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, so that neither port's budget is spent on wire (a chain that began in the weight store set the worst setup, run 024), and the ends of chain 15 are timed on ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge. In functional mode the weight store's clock runs only while the store's reset is asserted or a load, a write-back or a host weight command is pending or under way. A loaded bank whose run is still in the lanes does not keep it running, so the gate is closed through most of a run and stays closed once the traffic has drained.
 
 ECO stages. After fill, two scripted stages change the routed database and nothing else. The hold ECO puts a delay buffer in front of each macro pin that sign-off found short of hold, and of fifteen register pins after the lanes' full adders: the three whose hold the layout tool reads negative under the functional constraints (run 024), and twelve more that it reads under 10 ps of hold where a buffer still leaves 17 ps of setup (run 026). The leakage recovery then moves combinational and tie cells from SLVT and LVT to RVT, or SLVT cells to LVT where RVT is too slow, wherever the setup slack through the cell stays at 30 ps or more on the flow's extraction, both with ``scan_en`` free and with it held at 0 as in the functional mode, and the slew on the cell's nets stays at 300 ps or less (20 ps inside the kit's 320 ps limit), and fills the gaps again. The flavors of a cell share its outline, pins and wiring and differ only in the implant layers, so the recovery changes no wire. The clock network, the registers and the port buffers keep their flavors, so the tree's skew and the registers' hold needs stay as built. The recovered layout is the one signed off and handed over, and sign-off holds it to the finished layout (cells, places, clock tree, pins and outline).
 

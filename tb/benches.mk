@@ -3,7 +3,10 @@
 #
 # bench: the top-level testbench's eight cases (design.json) from the RTL,
 # in four states. Sign-off runs the same cases in its own simulator. Each
-# case fails unless its log holds the bench's pass line.
+# case fails unless its log holds the bench's pass line. tb/rtl_hierarchy.svh
+# goes ahead of the bench so that it also checks the weight store's clock
+# gate. Sign-off builds the bench without it, since its netlists have no
+# such path.
 #
 # unit: the Booth multiplier, the whole block with two lanes and with one
 # against tb/unit/loop_case.py's model cases, the weight store with two lanes
@@ -20,7 +23,7 @@ bench:
 	@mkdir -p $(BENCH)
 	@test -n "$(BENCH_CASES)" || { echo "bench: no cases in design.json"; exit 1; }
 	@for case in $(BENCH_CASES); do \
-	  $(call simulate_rtl,dcmb_tb,$(RTL) $(wildcard rtl/models/*.sv) tb/dcmb_tb.sv +test=$$case) > $(BENCH)/$$case.log 2>&1 \
+	  $(call simulate_rtl,dcmb_tb,$(RTL) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=$$case) > $(BENCH)/$$case.log 2>&1 \
 	    && grep -q '^BENCH PASS' $(BENCH)/$$case.log || { tail -20 $(BENCH)/$$case.log; echo "bench: $$case FAIL"; exit 1; }; \
 	  grep "^test $$case:" $(BENCH)/$$case.log; \
 	done

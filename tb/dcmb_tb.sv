@@ -22,6 +22,13 @@ module dcmb_tb;
   // A ready that must rise within 8 cycles of a release is seen by the 9th edge.
   localparam int RELEASE_READY_EDGES = 9;
 
+  // The weight store's clock gate must be closed in the quiet time at the end
+  // of a run once this many cycles have passed. A run's last weight write comes
+  // at most 23 cycles after its last output (cycle 45 of the carrier's slot
+  // against 22), and the write-back then takes four link beats and one macro
+  // write. An initialization left running by an AXI reset takes about 50.
+  localparam int STORE_IDLE_CYCLES = 128;
+
   typedef struct packed {
     logic [3:0]  chan;
     logic [12:0] carrier;
@@ -107,6 +114,8 @@ module dcmb_tb;
   bit failed = 1'b0;
   bit finished = 1'b0;
   bit holding = 1'b1;
+  bit store_idle = 1'b0;
+  longint idle_start_cycle = 0;
   longint max_cycles = 4000000;
   longint cycle_count = 0;
   longint commands_done = 0;
@@ -381,6 +390,15 @@ module dcmb_tb;
         measure_last_cycle = cycle_count;
       end
     end
+
+    // Weight store clock gate at idle. A netlist has no u_wstore, so only
+    // builds from the RTL define RTL_HIERARCHY.
+`ifdef RTL_HIERARCHY
+    if (store_idle && dut.u_wstore.gate_enable !== 1'b0) begin
+      fail($sformatf("the weight store's clock gate is open (gate_enable %b) with no load, write-back or host command due, %0d cycles after the block went idle",
+                     dut.u_wstore.gate_enable, cycle_count - idle_start_cycle));
+    end
+`endif
 
     // watchdog
     progress = beats_taken + outputs_received + axi_transfers + commands_done;
@@ -846,7 +864,11 @@ module dcmb_tb;
       @(posedge clk);
       step_to_quarter();
     end
-    wait_cycles(QUIET_CYCLES);
+    idle_start_cycle = cycle_count;
+    wait_cycles(STORE_IDLE_CYCLES);
+    store_idle = 1'b1;
+    wait_cycles(QUIET_CYCLES - STORE_IDLE_CYCLES);
+    store_idle = 1'b0;
     if (outputs_received == 0) begin
       fail("no demapper output was checked");
     end
@@ -869,6 +891,9 @@ module dcmb_tb;
     if (!failed) begin
       $display("test %s: %0d outputs, %0d register responses, %0d beats in %0d clk cycles",
                test_name, outputs_received, responses_checked, beats_taken, cycle_count);
+`ifdef RTL_HIERARCHY
+      $display("test %s: weight store clock gate closed for the last %0d idle cycles", test_name, QUIET_CYCLES - STORE_IDLE_CYCLES);
+`endif
       $display("BENCH PASS");
       finished = 1'b1;
       $finish;
