@@ -153,12 +153,12 @@ Known limits
 - The timing models are written by the layout tool from the block's own
   constraints. In the models the smallest clock-to-output is 417.1 ps at
   SS and 249.4 ps at FF, and the minimum period of ``clk`` is 715.6 ps
-  and 423.3 ps (run 024, layout of 95226bd; run 026 read the same clock-to-output on the layout of a7dc186). A top that drives an input
-  with less than the minimum input delay of the constraints, or delivers
-  the clocks with
-  more skew between the pins than the 10 ps of hold uncertainty, should
-  time the block flat with the SPEF rather than trust the models for
-  hold.
+  and 423.3 ps (run 024, layout of 95226bd; runs 026 and 027 read the
+  same clock-to-output on the layout of a7dc186 and its rebuild). A top that
+  drives an input with less than the minimum input delay of the
+  constraints, or delivers the clocks with more skew between the pins
+  than the 10 ps of hold uncertainty, should time the block flat with the
+  SPEF rather than trust the models for hold.
 - Timed flat, the block's internal timing depends on which arcs of the
   kit's full adder (FAx1) the timer takes. Sign-off reads the block's
   worst hold at FF as 6.5 ps, from ``scan_in[3]`` to the head of scan
@@ -193,4 +193,5 @@ Known limits
      g_lane[0].u_lane.stage_b_imag[33]   hold 9.0 ps   setup 46.0 ps (buffered)
      g_lane[0].u_lane.stage_b_imag[35]   hold 9.6 ps   setup 26.8 ps (buffered)
 
-  (run 026, commit a7dc186).
+  (run 026, commit a7dc186; the release run 027 of commit 67e46b9 read
+  the same four ends and figures).
