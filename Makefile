@@ -225,7 +225,7 @@ ci:
 	$(MAKE) check-selftest
 	$(MAKE) early
 	$(MAKE) route
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # Sign-off: the whole flow from a clean build to GDS with the hold ECO and
 # the leakage recovery, the sign-off command in both modes on the recovered
@@ -248,4 +248,4 @@ clean:
 
 include checks/checks.mk
 include tb/benches.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
