@@ -1,10 +1,10 @@
 029: release sign-off at commit 5b7f3c0
 =======================================
 
-The commits after run 028's clone of fc69db1 changed only the README
-(which runs its figures come from) and the equivalence targets' place in
-tools/, already run in CI on 6aa8bcf. None of them is an input of the
-layout flow. This run builds the block again from a fresh clone of the
+The commits after run 028's clone of fc69db1 changed the README (which
+runs its figures come from), run 028's record, and the names of the
+equivalence targets (the Makefile's CI target and tools/), already run in
+CI on 6aa8bcf. None of them is an input of the layout flow. This run builds the block again from a fresh clone of the
 current head with an empty build folder, to show that the signed-off
 layout and its sign-off come back from the committed files alone.
 
