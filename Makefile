@@ -218,6 +218,7 @@ layout-picture: $(BUILD)/finish/checked
 ci:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) bench
+	$(MAKE) bench-selftest
 	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) check

@@ -82,8 +82,8 @@ The last column names the bench run (``+test=NAME``), assertion or layout run th
    * - S1
      - The loop is held with weight updates part-way through the gradient stages and ``rst_n`` falls. The lane gate is closed, so the synchronous resets never act, and the stale updates are written into the next run's bank. The store's gate stays shut after power-up and its sequencer keeps a random state.
      - Serious
-     - Every lane, store and buffer gate enable is forced on while its unit's reset is asserted, and a reset must last at least 8 cycles of its clock.
-     - ``reset_core`` (core reset while a run is held, then exact results with fresh weights), gate-level simulation from random starts
+     - Each lane's loop gate enable and the store's gate enable are forced on while the core reset is asserted, and a reset must last at least 8 cycles of its clock. The buffer port gates clock only the macros, which hold no reset state, and stay shut.
+     - The bench's clock gate check in reset (every case in ``make bench``), which fails on a copy of the RTL with the lane enables or the store enable left shut in reset (``make bench-selftest``); ``reset_core`` (core reset while a run is held, then exact results with fresh weights). Neither copy changes an output of the eight cases (tb/README.rst, What the outputs do not show)
    * - S2
      - Channel 3, symbol 7 stops after carrier 60 and symbol 8 starts at carrier 0 of the same group. The second run loads the weights from before symbol 7, and both banks carry the same tag.
      - Serious

@@ -273,7 +273,7 @@ Clocks, resets and modes
 
 ``clk`` (732.422 ps) and ``axi_clk`` (1464.844 ps) come from one source, and ``axi_clk`` is ``clk`` divided by two outside the block with rising edges aligned. Paths between them are ordinary synchronous paths with a 732 ps relation. A signal from the core to the AXI domain stays valid for at least two core cycles. A request from the AXI domain lasts two core cycles, so the core takes commands as toggle edges.
 
-Both resets are asynchronous at the pins and active low. Each passes through a two-flop synchronizer on its own clock and then a two-stage register pipeline to synchronous resets in every unit, because ASAP7 scan flops have no asynchronous reset. A reset must be held low for at least 8 cycles of its own clock. While a unit's reset is asserted its clock gate is forced on, so every gated register with a reset is cleared.
+Both resets are asynchronous at the pins and active low. Each passes through a two-flop synchronizer on its own clock and then a two-stage register pipeline to synchronous resets in every unit, because ASAP7 scan flops have no asynchronous reset. A reset must be held low for at least 8 cycles of its own clock. While the core reset is asserted, each lane's loop clock gate and the weight store's clock gate are forced on, so every gated register with a reset is cleared. The buffer macros' port clock gates stay shut in reset: they clock only the macros, which hold no reset state, and each port's gate enable is also that port's enable at the macro, so forcing it would write the buffer.
 
 .. list-table::
    :header-rows: 1

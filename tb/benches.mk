@@ -54,3 +54,25 @@ unit:
 	@$(call simulate_rtl,regs_tb,tb/unit_store/regs_tb.sv $(REGS_UNIT)) > $(UNIT)/regs.log 2>&1 \
 	  && grep -q '^PASS' $(UNIT)/regs.log || { tail -20 $(UNIT)/regs.log; exit 1; }
 	@grep 'checks,' $(UNIT)/regs.log
+
+# The bench's clock gate check in reset, seen to fail on two copies of the
+# RTL: one whose sequencer leaves the lane enables shut during a core reset,
+# and one whose weight store gate enable leaves out the reset. Each copy
+# must end reset_core with the check's message and the fail line, so that a
+# bench stopped for another reason does not count as the expected failure.
+GATES_BAD := $(BENCH)/gates_bad
+
+.PHONY: bench-selftest
+bench-selftest:
+	rm -rf $(GATES_BAD) && mkdir -p $(GATES_BAD)/lane/rtl $(GATES_BAD)/store/rtl
+	cp $(RTL) $(GATES_BAD)/lane/rtl/
+	cp $(RTL) $(GATES_BAD)/store/rtl/
+	sed -i "s/lane_enable <= '1;/lane_enable <= '0;/" $(GATES_BAD)/lane/rtl/dcmb_sequencer.sv
+	! cmp -s rtl/dcmb_sequencer.sv $(GATES_BAD)/lane/rtl/dcmb_sequencer.sv
+	sed -i 's/assign gate_enable = rst || /assign gate_enable = /' $(GATES_BAD)/store/rtl/dcmb_wstore.sv
+	! cmp -s rtl/dcmb_wstore.sv $(GATES_BAD)/store/rtl/dcmb_wstore.sv
+	@for variant in lane store; do \
+	  $(call simulate_rtl,dcmb_tb,$(addprefix $(GATES_BAD)/$$variant/,$(RTL)) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=reset_core) > $(GATES_BAD)/$$variant.log 2>&1; \
+	  grep -q '^BENCH FAIL' $(GATES_BAD)/$$variant.log || { tail -5 $(GATES_BAD)/$$variant.log; echo "bench-selftest: the $$variant copy did not fail"; exit 1; }; \
+	  grep "^ERROR: .* clock gate is shut .* during a core reset" $(GATES_BAD)/$$variant.log || { tail -5 $(GATES_BAD)/$$variant.log; echo "bench-selftest: the $$variant copy failed for another reason"; exit 1; }; \
+	done

@@ -419,6 +419,31 @@ module dcmb_tb;
     end
   end
 
+  // Clock gates in reset (specification, Clocks, resets and modes): while the
+  // core reset is asserted, each lane's loop clock gate and the weight store's
+  // clock gate are forced on, so that every gated register with a reset is
+  // cleared. Sampled at the falling edge of clk, once the reset has stood at
+  // two falling edges, because the lane enables are registered. A netlist has
+  // neither path, so only builds from the RTL define RTL_HIERARCHY.
+`ifdef RTL_HIERARCHY
+  int gate_reset_cycles = 0;
+  bit core_reset_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (core_reset_before && dut.core_rst === 1'b1) begin
+      gate_reset_cycles++;
+      if (dut.lane_enable !== '1) begin
+        fail($sformatf("a lane's loop clock gate is shut (lane_enable %b) during a core reset", dut.lane_enable));
+      end
+      if (dut.u_wstore.gate_enable !== 1'b1) begin
+        fail($sformatf("the weight store's clock gate is shut (gate_enable %b) during a core reset",
+                       dut.u_wstore.gate_enable));
+      end
+    end
+    core_reset_before = dut.core_rst === 1'b1;
+  end
+`endif
+
   // register port: resets, handshakes and responses
   always @(posedge axi_clk) begin
     bit aw_taken;
@@ -875,6 +900,11 @@ module dcmb_tb;
     if (responses_checked == 0) begin
       fail("no register response was checked");
     end
+`ifdef RTL_HIERARCHY
+    if (gate_reset_cycles == 0) begin
+      fail("the clock gates were never checked during a core reset");
+    end
+`endif
 
     if (measure_requested && !failed) begin
       if (measure_count < 2) begin
@@ -893,6 +923,7 @@ module dcmb_tb;
                test_name, outputs_received, responses_checked, beats_taken, cycle_count);
 `ifdef RTL_HIERARCHY
       $display("test %s: weight store clock gate closed for the last %0d idle cycles", test_name, QUIET_CYCLES - STORE_IDLE_CYCLES);
+      $display("test %s: lane and weight store clock gates open in %0d core reset cycles", test_name, gate_reset_cycles);
 `endif
       $display("BENCH PASS");
       finished = 1'b1;
