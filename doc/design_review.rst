@@ -88,14 +88,14 @@ The last column names the bench run (``+test=NAME``), assertion or layout run th
      - Channel 3, symbol 7 stops after carrier 60 and symbol 8 starts at carrier 0 of the same group. The second run loads the weights from before symbol 7, and both banks carry the same tag.
      - Serious
      - A load waits while a run of the same channel and group is active or draining, until its write-back has reached the macros. Banks alternate by run, so an ended run's bank never matches a later carrier.
-     - ``group_switch``
+     - ``group_switch``, which fails on a copy of the RTL whose load does not wait (``make bench-selftest``)
    * - S3
      - An AXI-only reset during a command returns the request toggle to the acknowledge's value, which the core sees as a new command with a cleared payload.
      - Serious
      - The request toggle and its payload are kept through an AXI-only reset and cleared only while both domains are in reset. A core in reset still copies the request toggle.
-     - ``reset_axi`` (command posted, AXI reset before the response, configuration and weights read back)
+     - ``reset_axi`` (command posted, AXI reset before the response, configuration and weights read back), which fails on a copy of the RTL whose AXI reset returns the request toggle to the acknowledge's value (``make bench-selftest``)
    * - S4
      - Three beats of a channel 0 carrier and three of a channel 1 carrier each claim a bank, their runs never start, and channel 2 hangs. A new run's first carrier can start before its last beat is written.
      - Serious
      - Only a committed (complete) carrier requests a load, ends a run or starts in the loop.
-     - ``group_switch`` (incomplete carriers before whole ones)
+     - ``group_switch`` (incomplete carriers before whole ones), which fails on a copy of the RTL whose carriers request their load at the first beat (``make bench-selftest``)

@@ -55,24 +55,43 @@ unit:
 	  && grep -q '^PASS' $(UNIT)/regs.log || { tail -20 $(UNIT)/regs.log; exit 1; }
 	@grep 'checks,' $(UNIT)/regs.log
 
-# The bench's clock gate check in reset, seen to fail on two copies of the
-# RTL: one whose sequencer leaves the lane enables shut during a core reset,
-# and one whose weight store gate enable leaves out the reset. Each copy
-# must end reset_core with the check's message and the fail line, so that a
-# bench stopped for another reason does not count as the expected failure.
-GATES_BAD := $(BENCH)/gates_bad
+# The bench seen to fail on copies of the RTL that bring back a fault of the
+# plan's review (doc/design_review.rst), each in the case that covers it:
+#   gates_lane   S1: the sequencer leaves the lane enables shut in reset
+#   gates_store  S1: the store's gate enable leaves out the reset
+#   load_order   S2: a load no longer waits for a run of its channel and group
+#   axi_toggle   S3: an AXI reset alone returns the request toggle to the
+#                acknowledge's value
+#   early_load   S4: a carrier's first beat requests its run's load
+# Each copy must end its case with the fail line and the message looked for,
+# so that a bench stopped for another reason does not count. The two S1
+# copies pass every case without the bench's clock gate check in reset
+# (tb/README.rst, What the outputs do not show).
+BENCH_BAD := $(BENCH)/bad
+
+# copy of the RTL: name, file changed, sed script
+define bench_bad_copy
+	rm -rf $(BENCH_BAD)/$(1) && mkdir -p $(BENCH_BAD)/$(1)/rtl && cp $(RTL) $(BENCH_BAD)/$(1)/rtl/
+	sed -i $(3) $(BENCH_BAD)/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(BENCH_BAD)/$(1)/rtl/$(2)
+endef
+
+# run of a copy: name, case, message looked for (an extended regular expression)
+define bench_bad_run
+	$(call simulate_rtl,dcmb_tb,$(addprefix $(BENCH_BAD)/$(1)/,$(RTL)) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=$(2)) > $(BENCH_BAD)/$(1)/$(2).log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BENCH_BAD)/$(1)/$(2).log || { tail -5 $(BENCH_BAD)/$(1)/$(2).log; echo "bench-selftest: $(1) did not fail $(2)"; exit 1; }
+	grep -m 1 -E '$(3)' $(BENCH_BAD)/$(1)/$(2).log || { tail -5 $(BENCH_BAD)/$(1)/$(2).log; echo "bench-selftest: $(1) failed $(2) for another reason"; exit 1; }
+endef
 
 .PHONY: bench-selftest
 bench-selftest:
-	rm -rf $(GATES_BAD) && mkdir -p $(GATES_BAD)/lane/rtl $(GATES_BAD)/store/rtl
-	cp $(RTL) $(GATES_BAD)/lane/rtl/
-	cp $(RTL) $(GATES_BAD)/store/rtl/
-	sed -i "s/lane_enable <= '1;/lane_enable <= '0;/" $(GATES_BAD)/lane/rtl/dcmb_sequencer.sv
-	! cmp -s rtl/dcmb_sequencer.sv $(GATES_BAD)/lane/rtl/dcmb_sequencer.sv
-	sed -i 's/assign gate_enable = rst || /assign gate_enable = /' $(GATES_BAD)/store/rtl/dcmb_wstore.sv
-	! cmp -s rtl/dcmb_wstore.sv $(GATES_BAD)/store/rtl/dcmb_wstore.sv
-	@for variant in lane store; do \
-	  $(call simulate_rtl,dcmb_tb,$(addprefix $(GATES_BAD)/$$variant/,$(RTL)) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=reset_core) > $(GATES_BAD)/$$variant.log 2>&1; \
-	  grep -q '^BENCH FAIL' $(GATES_BAD)/$$variant.log || { tail -5 $(GATES_BAD)/$$variant.log; echo "bench-selftest: the $$variant copy did not fail"; exit 1; }; \
-	  grep "^ERROR: .* clock gate is shut .* during a core reset" $(GATES_BAD)/$$variant.log || { tail -5 $(GATES_BAD)/$$variant.log; echo "bench-selftest: the $$variant copy failed for another reason"; exit 1; }; \
-	done
+	$(call bench_bad_copy,gates_lane,dcmb_sequencer.sv,"s/lane_enable <= '1;/lane_enable <= '0;/")
+	$(call bench_bad_run,gates_lane,reset_core,^ERROR: a lane.s loop clock gate is shut .* during a core reset)
+	$(call bench_bad_copy,gates_store,dcmb_wstore.sv,'s/assign gate_enable = rst || /assign gate_enable = /')
+	$(call bench_bad_run,gates_store,reset_core,^ERROR: the weight store.s clock gate is shut .* during a core reset)
+	$(call bench_bad_copy,load_order,dcmb_wstore.sv,"s/assign load_conflict = .*;/assign load_conflict = 1'b0;/")
+	$(call bench_bad_run,load_order,group_switch,^ERROR: output [0-9]+ )
+	$(call bench_bad_copy,axi_toggle,dcmb_axi.sv,"/if (axi_rst \&\& core_rst) begin/{s/axi_rst \&\& core_rst/axi_rst/;n;s/req_toggle <= 1'b0;/req_toggle <= ack_toggle;/}")
+	$(call bench_bad_run,axi_toggle,reset_axi,^ERROR: )
+	$(call bench_bad_copy,early_load,dcmb_input.sv,"s/run_push <= commit \&\& run_start;/run_push <= beat_valid \&\& beat_index == 3'd0 \&\& run_start;/")
+	$(call bench_bad_run,early_load,group_switch,^ERROR: output [0-9]+ )
