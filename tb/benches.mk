@@ -63,6 +63,12 @@ unit:
 #   axi_toggle   S3: an AXI reset alone returns the request toggle to the
 #                acknowledge's value
 #   early_load   S4: a carrier's first beat requests its run's load
+#   late_update  the lanes' update comes two cycles late (L = 32), which
+#                the lanes' assertion on the loop latency window must report
+# The buffer wrapper's same-address assertion is seen to fail by
+# tb/unit/tp_ram_collision_tb.sv, which offers a read and a write of
+# different addresses in one cycle and then of one address; only the
+# second may be reported.
 # Each copy must end its case with the fail line and the message looked for,
 # so that a bench stopped for another reason does not count. The two S1
 # copies pass every case without the bench's clock gate check in reset
@@ -95,3 +101,10 @@ bench-selftest:
 	$(call bench_bad_run,axi_toggle,reset_axi,^ERROR: )
 	$(call bench_bad_copy,early_load,dcmb_input.sv,"s/run_push <= commit \&\& run_start;/run_push <= beat_valid \&\& beat_index == 3'd0 \&\& run_start;/")
 	$(call bench_bad_run,early_load,group_switch,^ERROR: output [0-9]+ )
+	$(call bench_bad_copy,late_update,dcmb_lane.sv,"s/UPDATE_PHASE = PHASE_BITS'(11);/UPDATE_PHASE = PHASE_BITS'(13);/; s/GRADIENT_PHASE = PHASE_BITS'(12);/GRADIENT_PHASE = PHASE_BITS'(14);/")
+	$(call bench_bad_run,late_update,workload,lane [01] branch [0-9]+ written 32 advancing cycles after its read)
+	mkdir -p $(BENCH_BAD)/collision
+	$(call simulate_rtl,tp_ram_collision_tb,tb/unit/tp_ram_collision_tb.sv rtl/dcmb_tp_ram.sv rtl/dcmb_clock_gate.sv rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_R.sv) > $(BENCH_BAD)/collision/log.txt 2>&1 || true
+	grep -q '^tp_ram_collision_tb: done' $(BENCH_BAD)/collision/log.txt || { tail -5 $(BENCH_BAD)/collision/log.txt; echo "bench-selftest: the collision bench did not finish"; exit 1; }
+	grep 'two-port read and write of address 5 in one cycle' $(BENCH_BAD)/collision/log.txt
+	! grep 'two-port read and write of address [^5]' $(BENCH_BAD)/collision/log.txt
