@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below comes with the concrete case that fails, and the plan was changed as stated. A second reading of the plan and the requirements gave the cases S1 to S4, which were settled in the specification before the units were written. No requirement was eased.
 
-The last column names the bench run (``+test=NAME``), assertion or layout run that covers each row. The status of each run is in the README and in tb/pending.
+The last column names the bench run (``+test=NAME``), assertion or layout run that covers each row. The status of each run is in the README; there is no tb/pending, since every bench run passes.
 
 .. list-table::
    :header-rows: 1
