@@ -10,6 +10,14 @@ export FLOW_HOME THREADS
 include tools/flow.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Copy of the RTL with one file changed, for the self-tests that must see a
+# check fail: folder, file changed, sed script. The copy must differ.
+define rtl_copy
+	rm -rf $(1) && mkdir -p $(1)/rtl && cp $(RTL) $(1)/rtl/
+	sed -i $(3) $(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(1)/rtl/$(2)
+endef
 FUNC_SDC := constraints/dcmb_func.sdc
 FLOW_SDC := constraints/dcmb_flow.sdc
 SDC_FILES := $(FUNC_SDC) $(FLOW_SDC) constraints/dcmb_shift.sdc constraints/dcmb_ports.sdc

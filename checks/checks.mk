@@ -96,6 +96,8 @@ functional-timing-selftest: $(BUILD)/recover/checked
 # crossed, and RTL whose AXI reset no longer clears busy
 # The failures looked for are the benches' result lines, so that a bench
 # stopped by a missing file does not count as the expected failure.
+XPROP_BAD_SED = "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}"
+
 check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	python3 checks/vt_mix.py --selftest
 	python3 checks/utilization.py --selftest
@@ -106,9 +108,6 @@ check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	! cmp -s $< $(CHECKS)/scan/crossed.v
 	! $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/crossed.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
 	grep '^scan_shift chains=.* mismatches=[1-9][0-9]* FAIL$$' $(CHECKS)/scan/crossed.log
-	rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad/rtl
-	cp $(RTL) $(CHECKS)/xprop_bad/rtl/
-	sed -i "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}" $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
-	! cmp -s rtl/dcmb_axi.sv $(CHECKS)/xprop_bad/rtl/dcmb_axi.sv
+	$(call rtl_copy,$(CHECKS)/xprop_bad,dcmb_axi.sv,$(XPROP_BAD_SED))
 	! $(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop_bad/log.txt 2>&1
 	grep '^xprop edges_checked=.* unknown=[1-9][0-9]* FAIL$$' $(CHECKS)/xprop_bad/log.txt

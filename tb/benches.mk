@@ -15,6 +15,8 @@
 # benches also fail unless their log holds their PASS line.
 
 BENCH := build/bench
+# Macro models and the bench after the RTL, in every build of the bench
+BENCH_FILES := $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv
 # Read only when the bench runs, not at every start of make
 BENCH_CASES = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
@@ -23,7 +25,7 @@ bench:
 	@mkdir -p $(BENCH)
 	@test -n "$(BENCH_CASES)" || { echo "bench: no cases in design.json"; exit 1; }
 	@for case in $(BENCH_CASES); do \
-	  $(call simulate_rtl,dcmb_tb,$(RTL) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=$$case) > $(BENCH)/$$case.log 2>&1 \
+	  $(call simulate_rtl,dcmb_tb,$(RTL) $(BENCH_FILES) +test=$$case) > $(BENCH)/$$case.log 2>&1 \
 	    && grep -q '^BENCH PASS' $(BENCH)/$$case.log || { tail -20 $(BENCH)/$$case.log; echo "bench: $$case FAIL"; exit 1; }; \
 	  grep "^test $$case:" $(BENCH)/$$case.log; \
 	done
@@ -76,15 +78,11 @@ unit:
 BENCH_BAD := $(BENCH)/bad
 
 # copy of the RTL: name, file changed, sed script
-define bench_bad_copy
-	rm -rf $(BENCH_BAD)/$(1) && mkdir -p $(BENCH_BAD)/$(1)/rtl && cp $(RTL) $(BENCH_BAD)/$(1)/rtl/
-	sed -i $(3) $(BENCH_BAD)/$(1)/rtl/$(2)
-	! cmp -s rtl/$(2) $(BENCH_BAD)/$(1)/rtl/$(2)
-endef
+bench_bad_copy = $(call rtl_copy,$(BENCH_BAD)/$(1),$(2),$(3))
 
 # run of a copy: name, case, message looked for (an extended regular expression)
 define bench_bad_run
-	$(call simulate_rtl,dcmb_tb,$(addprefix $(BENCH_BAD)/$(1)/,$(RTL)) $(wildcard rtl/models/*.sv) tb/rtl_hierarchy.svh tb/dcmb_tb.sv +test=$(2)) > $(BENCH_BAD)/$(1)/$(2).log 2>&1 || true
+	$(call simulate_rtl,dcmb_tb,$(addprefix $(BENCH_BAD)/$(1)/,$(RTL)) $(BENCH_FILES) +test=$(2)) > $(BENCH_BAD)/$(1)/$(2).log 2>&1 || true
 	grep -q '^BENCH FAIL' $(BENCH_BAD)/$(1)/$(2).log || { tail -5 $(BENCH_BAD)/$(1)/$(2).log; echo "bench-selftest: $(1) did not fail $(2)"; exit 1; }
 	grep -m 1 -E '$(3)' $(BENCH_BAD)/$(1)/$(2).log || { tail -5 $(BENCH_BAD)/$(1)/$(2).log; echo "bench-selftest: $(1) failed $(2) for another reason"; exit 1; }
 endef
@@ -104,7 +102,7 @@ bench-selftest:
 	$(call bench_bad_copy,late_update,dcmb_lane.sv,"s/UPDATE_PHASE = PHASE_BITS'(11);/UPDATE_PHASE = PHASE_BITS'(13);/; s/GRADIENT_PHASE = PHASE_BITS'(12);/GRADIENT_PHASE = PHASE_BITS'(14);/")
 	$(call bench_bad_run,late_update,workload,lane [01] branch [0-9]+ written 32 advancing cycles after its read)
 	mkdir -p $(BENCH_BAD)/collision
-	$(call simulate_rtl,tp_ram_collision_tb,tb/unit/tp_ram_collision_tb.sv rtl/dcmb_tp_ram.sv rtl/dcmb_clock_gate.sv rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_R.sv) > $(BENCH_BAD)/collision/log.txt 2>&1 || true
+	$(call simulate_rtl,tp_ram_collision_tb,tb/unit/tp_ram_collision_tb.sv rtl/dcmb_tp_ram.sv rtl/dcmb_clock_gate.sv $(UNIT_MODELS)) > $(BENCH_BAD)/collision/log.txt 2>&1 || true
 	grep -q '^tp_ram_collision_tb: done' $(BENCH_BAD)/collision/log.txt || { tail -5 $(BENCH_BAD)/collision/log.txt; echo "bench-selftest: the collision bench did not finish"; exit 1; }
 	grep 'two-port read and write of address 5 in one cycle' $(BENCH_BAD)/collision/log.txt
 	! grep 'two-port read and write of address [^5]' $(BENCH_BAD)/collision/log.txt
