@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the kit's cell models for the LVT and SLVT names beside the RVT ones: cell_models.py OUT_DIR"""
+"""Kit cell models under the LVT and SLVT names"""
 
 import os
 import re

@@ -1,4 +1,4 @@
-# Project checks of the targets that sign-off does not measure, included by the Makefile
+# Checks of the targets that sign-off does not measure
 
 include tools/sim.mk
 
@@ -8,11 +8,11 @@ CELL_MODELS := $(CHECKS)/cells/cells.f
 
 .PHONY: xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest check-selftest
 
-# Kit cell models under the LVT and SLVT names, for the netlist runs
+# LVT and SLVT cell models
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $(@D)
 
-# Four-state run on the RTL and on the synthesized netlist
+# Four-state runs, RTL and netlist
 xprop: $(BUILD)/synth/dcmb.v $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/xprop
 	$(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(RTL) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop/rtl.log 2>&1 || { tail -20 $(CHECKS)/xprop/rtl.log; exit 1; }
@@ -20,12 +20,12 @@ xprop: $(BUILD)/synth/dcmb.v $(CELL_MODELS)
 	$(call simulate_netlist,xprop_tb,tb/xprop_tb.sv $< $(MACRO_MODELS),$(CELL_MODELS)) > $(CHECKS)/xprop/synth.log 2>&1 || { tail -20 $(CHECKS)/xprop/synth.log; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/xprop/synth.log
 
-# Scan shift through every chain of the placed, stitched netlist
+# Scan shift through every chain
 $(CHECKS)/scan/dcmb.v: $(BUILD)/place/dcmb.odb
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/place/dcmb.def OUT=$@ $(LAYOUT) checks/write_netlist.tcl > $(@D)/netlist.log 2>&1
 
-# Chain lengths and polarities, traced and held to the flow's listing
+# Chains traced against the listing
 $(CHECKS)/scan/chains.txt: $(CHECKS)/scan/dcmb.v $(BUILD)/place/scan_chains.txt
 	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $@
 
@@ -33,13 +33,12 @@ scan: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/dcmb.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/scan/log.txt
 
-# Starting utilization of the floorplan, and the figures of the placed design
+# Starting and placed utilization
 utilization: $(BUILD)/floorplan/dcmb.odb $(BUILD)/place/dcmb.odb
 	python3 checks/utilization.py $(BUILD)/floorplan/dcmb.def --min 62.5 --max 63.5
 	python3 checks/utilization.py $(BUILD)/place/dcmb.def --report-only
 
-# Vt mix and typical leakage of the recovered layout, judged against the
-# product mix, with the finished layout's figures before recovery
+# Vt mix and leakage, before and after recovery
 vt-mix: $(BUILD)/recover/checked
 	@echo "vt mix before recovery (finish stage)"
 	python3 checks/vt_mix.py $(BUILD)/finish/dcmb.def --report-only
@@ -52,7 +51,7 @@ leakage: $(BUILD)/recover/checked
 	@echo "leakage after recovery (recover stage, handed off)"
 	python3 checks/leakage.py $(BUILD)/recover/dcmb.def
 
-# On the routed layout that is handed off, with its extracted parasitics
+# Clock tree of the handed-off layout
 clock-tree: $(BUILD)/recover/checked
 	@mkdir -p $(CHECKS)/clock_tree
 	for corner in slow fast; do \
@@ -61,10 +60,9 @@ clock-tree: $(BUILD)/recover/checked
 	  grep '^clock_tree' $(CHECKS)/clock_tree/$$corner.log || exit 1; \
 	done
 
-# The layout tool's timer under the functional constraints on the recovered
-# layout, with sign-off's parasitics of the same build: build/signoff, as
-# make signoff leaves it, or FUNCTIONAL_SPEF=FOLDER. Hold at FF first, then
-# setup at SS with the setup of the ends that the hold reading listed.
+# Functional timing of the recovered layout on sign-off's parasitics of the
+# same build, as make signoff leaves them in build/signoff, or from
+# FUNCTIONAL_SPEF=FOLDER. Setup at SS also covers the ends listed at FF.
 FUNCTIONAL_SPEF ?= build/signoff/parasitics
 FUNCTIONAL := $(CHECKS)/functional
 functional_timing = CORNER=$(1) IN=$(BUILD)/recover/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \
@@ -81,8 +79,7 @@ functional-timing: $(BUILD)/recover/checked
 	cat $(FUNCTIONAL)/hold_ff.txt $(FUNCTIONAL)/setup_ss.txt; \
 	exit $$status
 
-# The same check seen to fail: the functional constraints with 30 ps of
-# hold uncertainty and 60 ps of setup uncertainty on clk, on the same layout
+# Seen to fail with extra clk uncertainty
 functional-timing-selftest: $(BUILD)/recover/checked
 	@mkdir -p $(FUNCTIONAL)/bad
 	{ cat $(FUNC_SDC); echo 'set_clock_uncertainty -hold 30 [get_clocks clk]'; \
@@ -92,10 +89,10 @@ functional-timing-selftest: $(BUILD)/recover/checked
 	! $(call functional_timing,slow,SS,$(FUNCTIONAL)/bad/dcmb_func.sdc,,$(FUNCTIONAL)/bad/setup_ss.txt)
 	grep '^functional_timing corner=slow setup_ps=-.* FAIL$$' $(FUNCTIONAL)/bad/setup_ss.log
 
-# Each check seen to fail: generated inputs, a netlist with two scan inputs
-# crossed, and RTL whose AXI reset no longer clears busy
-# The failures looked for are the benches' result lines, so that a bench
-# stopped by a missing file does not count as the expected failure.
+# Each check seen to fail
+# The bad RTL's AXI reset no longer clears busy. The failures are matched on
+# the benches' result lines, so that a bench stopped by a missing file does
+# not count as the expected failure.
 XPROP_BAD_SED = "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}"
 
 check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)

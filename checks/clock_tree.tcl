@@ -1,5 +1,4 @@
-# Clock arrival at the register and macro clock pins, per clock, at one corner:
-# DEF=cts.def SDC=func.sdc CORNER=slow|fast [SPEF=block.spef]
+# Clock arrival at register and macro clock pins, one corner
 
 source flow/settings.tcl
 
@@ -13,7 +12,7 @@ if {![dict exists {slow SS fast FF} $corner]} {
   error "clock_tree: CORNER is $corner, not slow or fast"
 }
 
-# Views at the corner. The macros have a typical view only.
+# Views at the corner
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -64,7 +63,7 @@ if {[dict size $sinks] == 0} {
   error "clock_tree: the SDC defines no clock"
 }
 
-# Late arrival of the rising edge, in ps whatever the library's time unit
+# Late rising arrival in ps
 set unit_ps [expr {1.0 / [sta::time_sta_ui 1e-12]}]
 dict for {clock pin_names} $sinks {
   set pins [dict values $pin_names]

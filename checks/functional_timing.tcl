@@ -1,18 +1,7 @@
-# The layout tool's own timer on a routed layout under the functional
-# constraints (SDC, normally constraints/dcmb_func.sdc, which holds scan_en
-# at 0, so that the timer takes the full adders' conditional arcs), one
-# corner a session, on the parasitics of SPEF. Opens the layout as the
-# hand-off does (flow/open_routed.tcl: IN, SPEF, SDC, CORNER).
-#
-# CORNER=fast: every end under HOLD_FLOOR ps of hold (10 by default) whose
-# path starts at a register or macro, and the worst hold of all ends.
-# CORNER=slow: the worst setup, and the setup at each end that the fast
-# session listed (ENDS, its OUT file), if given.
-#
-# Writes OUT and prints one line starting with functional_timing, ending in
-# PASS or FAIL. Fails (exit 1) on negative hold at an end that starts at a
-# register or macro, on negative worst setup, and on a missing reading.
+# Layout tool's timer under the functional constraints, one corner a run
 
+# SDC is normally the functional constraints, whose scan_en at 0 makes the
+# timer take the full adders' conditional arcs.
 source flow/open_routed.tcl
 set floor [expr {[info exists ::env(HOLD_FLOOR)] ? $::env(HOLD_FLOOR) : 10.0}]
 set out [open $::env(OUT) w]
@@ -27,6 +16,9 @@ proc give_up {message} {
   exit 1
 }
 
+# Hold at FF
+# Ends under the floor are listed where the path starts at a register or
+# macro, and negative hold at such an end fails.
 if {$::env(CORNER) eq "fast"} {
   set paths [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
     -slack_max $floor -sort_by_slack]
@@ -64,6 +56,7 @@ if {$::env(CORNER) eq "fast"} {
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
+# Setup at SS, and at the listed ends
 set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
 if {[llength $worst] == 0} {
   give_up "setup: no path"

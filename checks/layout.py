@@ -1,4 +1,4 @@
-"""LEF, DEF and flat netlist readers and the self-test runner shared by the project checks."""
+"""Readers and self-test runner shared by the project checks"""
 
 import gzip
 import json
@@ -85,7 +85,7 @@ def read_lefs(paths):
     return masters, sites
 
 
-# DEF sections that the checks never look inside
+# DEF sections skipped whole
 SKIPPED_SECTIONS = {
     "PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
     "BLOCKAGES", "SPECIALNETS", "NETS", "GROUPS", "SCANCHAINS", "FILLS", "STYLES",

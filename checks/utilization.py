@@ -14,7 +14,7 @@ def areas(design, masters, sites):
     if not design["rows"]:
         raise InputError("no ROW in the DEF, so no core area")
 
-    # Core area is the bounding box of the rows, as the placer takes it
+    # Core area from the row bounding box
     left = bottom = right = top = None
     for site, x, y, across, up, step_x, step_y in design["rows"]:
         if site not in sites or sites[site] is None:

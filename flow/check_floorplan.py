@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets.
-
-check_floorplan.py PLACED.def SETTINGS.tcl LEF...
-"""
+"""Floorplan and scan targets of a placed DEF"""
 
 import math
 import re

@@ -61,12 +61,12 @@ def main():
             sys.exit(2)
         return path
 
-    # Constraints that match nothing, seen as the timer reads the SDC
+    # Constraints that match nothing
     for line in args.log.read_text(errors="replace").splitlines():
         if re.search(r"not found\.|does nothing", line):
             faults.append(f"constraint: {line.strip()}")
 
-    # Gaps in the constraints, but those listed with a reason
+    # Unlisted constraint gaps
     allowed = [line.split()[0] for line in args.gaps.read_text().splitlines()
                if line.strip() and not line.startswith("#")]
     warning = ""
@@ -109,7 +109,7 @@ def main():
             else:
                 faults.append(line)
 
-    # Slew, capacitance and fanout limits, by section of the violator report
+    # Slew, capacitance and fanout
     section = None
     counts = {}
     for line in need("electrical.txt").read_text().splitlines():
@@ -132,10 +132,9 @@ def main():
         else:
             faults.append(line)
 
-    # Overflow of the last global route, a track for each unit of congestion.
-    # The router writes its congestion report only where an edge is over
-    # capacity, so the route stage's overflow.txt, read from the router's
-    # log, must be there, and the larger of the two figures counts.
+    # Global-route overflow
+    # The router writes no congestion report without overflow, so overflow.txt,
+    # read from the router's log, must be there. The larger figure counts.
     if args.global_route:
         match = re.match(r"global route overflow: first (\d+) tracks, final (\d+) tracks$",
                          need("overflow.txt").read_text().strip())

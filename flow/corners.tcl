@@ -1,4 +1,4 @@
-# Kit and macro views at the slow and fast corners, read by the stages from the clock tree on
+# Kit and macro views at both corners
 
 source flow/settings.tcl
 
@@ -7,8 +7,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
-# The macros have a typical view only, which both corners read. The SDC
-# derates it by 10% either way. CORNER picks one, for a timing view.
+# Corners
+# The macros have a typical view only, which both corners read and the SDC
+# derates by 10% either way.
 set corners {slow fast}
 if {[info exists ::env(CORNER)]} {
   set corners $::env(CORNER)

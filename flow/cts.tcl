@@ -17,8 +17,7 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
-# Nets of a clock network below a net that reach register clock pins,
-# through the repeaters of the tree
+# Leaf nets below a clock net
 proc leaf_nets {net} {
   set leaves {}
   set registers 0
@@ -49,7 +48,7 @@ proc driver_of {net} {
   return ""
 }
 
-# Distance from a point to the nearest register clock pin of a net
+# Distance to a net's nearest register
 proc sink_distance {net x y} {
   set best ""
   foreach iterm [$net getITerms] {
@@ -64,12 +63,9 @@ proc sink_distance {net x y} {
 }
 
 # Port buffers
-# Every input that switches must meet a buffer first, and every output be
-# driven by a buffer or a register. Synthesis wired some inputs, the AXI
-# inputs and the resets among them, straight to logic or to a register.
-# Ports on a supply or a tie cell do not switch. Setup repair takes out
-# buffers that it finds of no use, the port buffers on the resets among
-# them, so they are kept by dont_touch.
+# Every switching input must meet a buffer first, and every output must come
+# from a buffer or register. The buffers are dont_touch, or setup repair
+# would take out those on the resets.
 proc buffer_or_register {inst} {
   regexp {^(BUF|SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -122,10 +118,10 @@ clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_gate_cl
   -buf_list $cts_buffers -root_buf $cts_root_buffer
 set_propagated_clock [all_clocks]
 
-# A gate that clocks one buffer macro alone is left by the tree at a leaf as
-# an ICGx1, which drives the macro's 25 fF about 300 ps late at the slow
-# corner. It is made stronger, set beside the macro's clock pin and fed one
-# level up the tree, which makes up for its own delay.
+# Macro clock gates
+# The tree leaves a gate that clocks one buffer macro as an ICGx1 at a leaf,
+# about 300 ps late into the macro's 25 fF at SS. It is upsized, set beside
+# the clock pin and fed one level up to make up for its own delay.
 proc macro_gate {gate iterm} {
   global macro_gate_master
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
@@ -140,9 +136,9 @@ proc macro_gate {gate iterm} {
   }
 }
 
-# Macro clock pins back on, each on the leaf of its own clock nearest to it.
-# Hung one level higher, the weight macros saved hold buffers on their
-# inputs but needed more on their read data, and a third more in all.
+# Macro clock pins back on their nearest leaf
+# One level higher, the weight macros needed fewer hold buffers on their
+# inputs but more on their read data, a third more in all.
 set macro_leaves {}
 foreach entry $macro_clocks {
   lassign $entry iterm gate output
@@ -153,9 +149,9 @@ foreach entry $macro_clocks {
     $iterm connect $net
     continue
   }
-  # The nearest leaf that carries no macro yet: two macro pins on one leaf
-  # stretched it over both macros, and its far register clock pin read
-  # 62 ps at typical against the limit of 60 (run 024).
+  # Leaves without a macro first. Two macro pins on one leaf stretched it
+  # over both macros, and its far register clock pin went over the
+  # 60 ps clock slew limit at typical.
   set free {}
   foreach leaf $leaves {
     if {![dict exists $macro_leaves [$leaf getName]]} {
@@ -192,12 +188,10 @@ dict for {name count} $macro_leaves {
 }
 
 # AXI clock balanced to the core clock
-# axi_clk reaches its 96 registers through two levels, hundreds of ps ahead
-# of clk, and every path between the two domains would pay that gap as
-# setup on one side and hold on the other. A chain of buffers at its root
-# brings its mean arrival up to clk's. The chain scales more from the fast
-# to the slow corner than the tree, whose wires do not scale, so it is
-# balanced at the fast corner, where hold is decided.
+# axi_clk reaches its 96 registers hundreds of ps ahead of clk, and every
+# crossing would pay that gap. A buffer chain at its root closes it at the
+# fast corner, where hold is decided, since the chain scales more between
+# corners than the tree's wires do.
 proc mean_arrival {clock corner} {
   set pins [all_registers -clock_pins -clock [get_clocks $clock]]
   set stride [expr {max(1, [llength $pins] / 200)}]

@@ -1,4 +1,4 @@
-# Hold ECO on the finished database, with a delay buffer in front of each listed pin
+# Hold ECO with a delay buffer before each listed pin
 
 source flow/corners.tcl
 source flow/logic_netlist.tcl
@@ -11,9 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Report session
-# The flow's own reports are run on the written database, at both corners
-# and with the flow's extraction, as after the finish stage.
+# Stage reports on the written database
 if {$::env(STEP) eq "reports"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   set ::env(ROUTED) 1
@@ -56,9 +54,8 @@ foreach inst [$block getInsts] {
 }
 
 # Delay buffers
-# Each buffer in front of a macro pin is put just outside the macro edge
-# that holds the pin, so the long wire stays on the driver's net and the
-# new net is short. BUFx2 is the slowest buffer that the flow's cell list
+# Every listed pin gets one whatever its slack, so the layout rebuilds from
+# committed files. BUFx2 is the slowest buffer that the flow's cell list
 # allows.
 set hold_buffer BUFx2_ASAP7_75t_R
 set buffer_offset 2.0
@@ -73,7 +70,9 @@ foreach pin $pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  # A register's buffer starts at its pin, and legalization finds it a site.
+  # A macro pin's buffer goes just outside the macro edge, so the long wire
+  # stays on the driver's net. A register's buffer starts at its pin, and
+  # legalization finds it a site.
   if {[[$inst getMaster] isBlock]} {
     if {[$inst getOrient] eq "MY"} {
       set x [expr {$x + $buffer_offset}]
@@ -117,7 +116,7 @@ write_def $::env(DEF)
 
 write_logic_netlist $::env(NETLIST)
 
-# Slack at the listed pins on the flow's extraction of the new wiring
+# Listed pins after the ECO
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay min -to [get_pins $pins] -fields {slew cap fanout} -digits 2 > $reports/eco_hold_after.txt
 report_checks -path_delay max -to [get_pins $pins] -fields {slew cap fanout} -digits 2 > $reports/eco_setup_after.txt

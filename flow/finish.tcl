@@ -7,9 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Fill
-# Decap cells go into the gaps first, where they fit, and plain fill takes
-# the rest, so that every row is closed.
+# Fill, decap first where it fits
 filler_placement $fill_cells
 source flow/global_connect.tcl
 check_placement -verbose
@@ -17,7 +15,7 @@ check_placement -verbose
 write_db $::env(OUT)
 write_def $::env(DEF)
 
-# The router's check of the filled layout, and antennas
+# Router check and antennas
 file mkdir $::env(REPORTS)
 detailed_route -check_only -output_drc $::env(REPORTS)/drc.rpt
 check_antennas -report_file $::env(REPORTS)/antenna.rpt

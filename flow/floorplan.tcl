@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesized area, against which the fixed outline is compared
+# Synthesized area against the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,7 +42,7 @@ set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 
-# Snap to the site and row grid of the core
+# Snap to the core grid
 proc snap {value origin pitch} {
   expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
 }
@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: %d cells of the output formatter held east of x = %.2f" $members $east_left]
 
-# Rows and taps, with a keep-out round every macro
+# Taps and macro keep-outs
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

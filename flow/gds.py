@@ -1,5 +1,4 @@
-# GDS of the routed block: the DEF's wiring with the kit's cell layouts.
-# Run in KLayout with -rd routed=BLOCK.def -rd out=BLOCK.gds.
+# GDS of the routed block with the kit's cell layouts
 
 import os
 import re
@@ -32,6 +31,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in lef_files]
 
+# KLayout sets routed and out from -rd routed=BLOCK.def -rd out=BLOCK.gds
 layout = pya.Layout()
 layout.read(routed, options)
 top = layout.top_cell()
@@ -53,7 +53,7 @@ if empty:
     sys.stderr.write(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}\n")
     sys.exit(1)
 
-# Cells of the kit's GDS that the block does not use
+# Unused kit cells dropped
 top_index = top.cell_index()
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_index:

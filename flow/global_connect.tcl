@@ -1,5 +1,4 @@
-# Supply pins of every cell on the supply nets, also of the cells that the
-# scan swap, the tree and the repairs added after the grid was built
+# Supply pins, also of cells added after the grid
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

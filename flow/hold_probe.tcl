@@ -1,8 +1,6 @@
-# Probe: the worst hold slack between the block's own registers and macros
-# on a routed layout, with input ports left out, and how many such
-# endpoints lie under 10 ps. Opens the layout as the hand-off does
-# (flow/open_routed.tcl: IN, SPEF, SDC, CORNER).
+# Probe of hold between registers and macros, input ports left out
 
+# IN, SPEF, SDC and CORNER as for the hand-off views
 source flow/open_routed.tcl
 set paths [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 \
   -slack_max 10 -sort_by_slack]

@@ -1,4 +1,4 @@
-# Kit and macro views, read by every stage
+# Kit and macro views at the slow corner
 
 source flow/settings.tcl
 

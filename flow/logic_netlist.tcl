@@ -1,6 +1,4 @@
-# Verilog netlist of the open layout without taps, fill and decap, which
-# carry no logic: write_logic_netlist PATH. The finish, hold ECO and leakage
-# recovery stages write their netlists with it.
+# Verilog netlist without taps, fill and decap
 proc write_logic_netlist {path} {
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,6 +1,4 @@
 # Picture of a layout from its DEF
-# A placed layout shows cells and macros only. A routed one (WIRES=1) also
-# shows the wiring up to M4, since the upper layers would cover the macros.
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -9,6 +7,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
+# Layers above M4 would cover the macros. M2 to M4 show only for a routed
+# layout (WIRES=1).
 set hidden {M5 M6 M7 M8 M9 Pad}
 if {![info exists ::env(WIRES)] || $::env(WIRES) ne "1"} {
   set hidden [concat {M2 M3 M4} $hidden]

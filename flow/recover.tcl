@@ -1,21 +1,4 @@
-# Leakage recovery on the routed database after the hold ECO.
-#
-# Standard cells of the SLVT and LVT flavors move to RVT, or SLVT cells to
-# LVT where RVT is too slow, wherever the setup slack through the cell stays
-# at or above the recovery floor. The flavors of a cell share their outline,
-# pins and wiring and differ only in the implant layers, so a swap changes
-# no wire. The clock network (buffers, gates and delay cells that reach a
-# clock pin) keeps its cells, so the tree's skew and insertion delay stay as
-# built, and so do the registers, whose hold needs would move with them,
-# and the port buffers, which the flow keeps untouched for the port budgets.
-#
-# Slack comes from the flow's extraction at both corners, read with the
-# flow's constraints, whose scan_en is free, and also in the functional
-# reading, with scan_en held at 0 as the functional constraints hold it.
-# In that reading the timer takes the kit's conditional full-adder arcs,
-# which make some lane paths slower at SS (runs 022 and 024), so a cell is
-# swapped only where both readings leave the floor through it, and the
-# functional worst setup may not fall under its floor either.
+# Leakage recovery after the hold ECO
 
 source flow/corners.tcl
 source flow/logic_netlist.tcl
@@ -32,15 +15,13 @@ set db [ord::get_db]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Floor of setup slack through a swapped cell, in ps. The flow's
-# extraction reads the worst setup about 6 ps below sign-off's, so the
-# floor keeps some 35 ps of sign-off slack on every swapped path.
+# Setup floor through a swapped cell, in ps. The flow's extraction reads
+# about 6 ps below sign-off, so a swapped path keeps some 35 ps in sign-off.
 set floor 30
 
-# Ceiling on the slew of a swapped cell's output net, in ps: the kit's
-# 320 ps transition limit less 20 ps, since the weaker drive of the slower
-# flavor lengthens the edge and the flow's extraction and sign-off's read
-# slews some 5 ps apart on long nets.
+# Slew ceiling on a swapped cell's nets, in ps. It stays 20 ps inside the
+# kit's 320 ps limit because a slower flavor drives a longer edge, and the
+# flow's extraction and sign-off read slews some 5 ps apart on long nets.
 set slew_ceiling 300
 
 proc worst_setup {} {
@@ -50,8 +31,8 @@ proc worst_hold {} {
   return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
-# Worst setup slack over a cell's output pins, in the SDC's unit (ps); a
-# tie cell, whose output starts no timed path, gets a large figure.
+# Worst setup slack at a cell's outputs, in ps. A tie cell starts no timed
+# path and gets a large figure.
 proc output_slack {inst} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
@@ -65,7 +46,7 @@ proc output_slack {inst} {
   return $worst
 }
 
-# Worst slew on the nets that a cell drives, driver and loads, in ps
+# Worst slew on the driven nets
 proc output_slew {inst} {
   set worst 0
   foreach iterm [$inst getITerms] {
@@ -80,8 +61,9 @@ proc output_slew {inst} {
   return $worst
 }
 
-# The functional reading: the flow's constraints with scan_en held at 0,
-# which is all that the functional constraints add to them.
+# Functional reading, with scan_en held at 0 as the functional constraints
+# hold it. The timer then takes the kit's conditional full-adder arcs, which
+# make some lane paths slower at SS, so swaps must pass in both readings.
 proc functional_reading {on} {
   if {$on} {
     set_case_analysis 0 [get_ports scan_en]
@@ -95,9 +77,10 @@ proc electrical_violations {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
-# Clock network: walk back from every clock pin of a register or macro
-# through the drivers of its net, following only the clock input of a
-# clock gate and the single input of a buffer or inverter.
+# Clock network
+# Its cells keep their flavor, so the tree's skew and insertion delay stay
+# as built. The walk follows a clock gate's clock input and the single input
+# of a buffer or inverter back from every register and macro clock pin.
 set clock_cells [dict create]
 set queue {}
 foreach inst [$block getInsts] {
@@ -130,10 +113,9 @@ while {[llength $queue] > 0} {
     }
   }
 }
-# A cell with an input on a clock net loads the tree, so its swap would move
-# the tree's insertion delay; the walk above misses a tree buffer that no
-# longer reaches a clock pin, which is such a cell (two of them moved the
-# tree by 0.05 ps in run 024).
+# Every cell with an input on a clock net is kept too, since its swap would
+# move the insertion delay. The walk misses tree buffers that no longer
+# reach a clock pin.
 foreach name [dict keys $seen] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -146,7 +128,7 @@ foreach name [dict keys $seen] {
 }
 puts "recover: [dict size $clock_cells] cells in the clock network keep their flavor"
 
-# Candidates: combinational and tie cells of the faster flavors
+# Candidates of the faster flavors
 set candidates {}
 set kept_registers 0
 foreach inst [$block getInsts] {
@@ -155,8 +137,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} continue
   if {[regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
   if {[dict exists $clock_cells [$inst getName]]} continue
-  # Port buffers are held by the flow as placed for the port budgets
+  # Port buffers stay as placed for the port budgets
   if {[$inst isDoNotTouch]} continue
+  # Registers keep their flavor, or their hold needs would move
   if {[$master isSequential]} {
     incr kept_registers
     continue
@@ -165,8 +148,7 @@ foreach inst [$block getInsts] {
 }
 puts "recover: [llength $candidates] candidates, $kept_registers registers left as they are"
 
-# Slack through each candidate in the functional reading, read once before
-# any swap; a candidate under the floor there keeps its flavor.
+# Functional slack before any swap
 functional_reading 1
 set functional_before [worst_setup]
 set functional_slack [dict create]
@@ -182,10 +164,10 @@ set electrical_before [electrical_violations]
 puts [format "recover: before: worst setup %.2f ps, worst hold %.2f ps, %d slew, capacitance or fanout violations" \
         $setup_before $hold_before $electrical_before]
 
-# Most slack first. Each swap is timed at once and taken back when the
-# slack through the cell falls under the floor, or when the slew on its
-# nets rises above the ceiling and above what it was; SLVT cells then try
-# LVT.
+# Swaps, most slack first
+# RVT is tried first, and LVT after it for an SLVT cell. A swap is taken back
+# when its slack falls under the floor, or when its slew passes both the
+# ceiling and the slew before the swap.
 set log [open $reports/recover_swaps.txt w]
 set swapped 0
 set swapped_from [dict create]
@@ -237,12 +219,11 @@ foreach candidate [lsort -real -decreasing -index 3 $candidates] {
 }
 close $log
 
-# A swap is judged by the slack through its own cell, but its input pins
-# load the nets that drive it, so the swaps round a path can move that
-# path's slack by a few tenths of a ps after its own cells were judged.
-# While the block's worst setup slack lies under the limit or its worst
-# hold slack under the value before recovery, the worst such path gives
-# back the swaps of its cells and of the other loads on its nets.
+# Give-back on the worst paths
+# A swapped cell also loads the nets that drive it, so the swaps along a path
+# can cost it a few tenths of a ps after its cells were judged. While setup
+# or hold lies under its limit, the worst path gives back the swaps of its
+# cells and of the other loads on its nets.
 set limit [expr {min($setup_before, $floor)}]
 proc path_neighbours {delay} {
   set names {}
@@ -259,9 +240,7 @@ proc path_neighbours {delay} {
   }
   return [lsort -unique $names]
 }
-# One give-back pass: while the worst setup slack lies under setup_limit
-# or the worst hold slack under hold_limit, the worst such path gives back
-# its swaps. Returns the rounds taken.
+# Rounds of give-back until both limits hold
 proc give_back {setup_limit hold_limit reading} {
   global block swapped_from taken_back swapped kept log
   for {set round 0} {$round < 100} {incr round} {
@@ -292,10 +271,9 @@ set log [open $reports/recover_swaps.txt a]
 set rounds [give_back $limit $hold_before flow]
 puts "recover: $taken_back swaps taken back round the worst paths in $rounds rounds"
 
-# The functional reading: its worst setup may not fall under the floor, or
-# under its value before recovery where that lay lower. Giving back only
-# restores flavors that the flow's reading had before, and that reading
-# is judged again after it.
+# Give-back in the functional reading
+# Its worst setup may not fall under the floor, or under its value before
+# recovery where that was lower. The flow's reading is judged again after.
 functional_reading 1
 set functional_limit [expr {min($functional_before, $floor)}]
 set given_before $taken_back
@@ -319,8 +297,7 @@ puts "recover: $swapped cells swapped, $kept kept, $refused_slew swaps refused f
 puts [format "recover: after: worst setup %.2f ps, worst hold %.2f ps, %d slew, capacitance or fanout violations" \
         $setup_after $hold_after $electrical_after]
 
-# A swap must not cost the block's worst setup slack below the floor where
-# it was above, nor any hold slack at all, nor add an electrical violation.
+# Slack and electrical limits
 if {$setup_after < $limit - 0.05 || $hold_after < $hold_before - 0.05} {
   puts "recover: ERROR worst slack fell: setup $setup_after against $limit, hold $hold_after against $hold_before"
   exit 1
@@ -340,7 +317,7 @@ filler_placement $fill_cells
 source flow/global_connect.tcl
 check_placement -verbose
 
-# The router's check of the new layout, and antennas
+# Router check and antennas
 detailed_route -check_only -output_drc $reports/drc.rpt
 check_antennas -report_file $reports/antenna.rpt
 
@@ -348,6 +325,6 @@ write_db $::env(OUT)
 write_def $::env(DEF)
 write_logic_netlist $::env(NETLIST)
 
-# Parasitics of the recovered layout for the hand-off views
+# Parasitics for the hand-off views
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF)

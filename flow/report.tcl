@@ -19,7 +19,7 @@ report_checks -path_delay max -to [all_outputs] -group_count 10 -digits 1 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_design_area > $reports/area.txt
 
-# Vt mix of the standard cells, taps left out
+# Vt mix, taps left out
 set flavors {R 0 L 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

@@ -39,10 +39,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-# Setup again in the functional reading: with scan_en held at 0, as the
-# functional constraints hold it, the timer takes the kit's conditional
-# full-adder arcs, which read some lane paths slower than the flow's
-# constraints do (runs 022 and 024).
+# Setup again with scan_en held at 0, as the functional constraints hold
+# it. The timer then takes the kit's conditional full-adder arcs, which make
+# some lane paths slower.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
@@ -60,12 +59,9 @@ if {$antennas > 0} {
   repair_antennas -ratio_margin 30
 }
 
-# Detailed routing starts only from global routes without overflow, and
-# with timing nearly met. The congestion report gives the overflow, one
-# entry for each gcell edge over its capacity; without edges over capacity
-# the router writes none, and the stage check then holds the router's own
-# congestion table in the log to zero. An overflow that signoff/pending
-# lists with its figure does not stop it.
+# Gate for detailed routing
+# Overflow stops the stage unless signoff/pending lists it, and so does
+# setup under route_slack_floor.
 set overflow 0
 if {[file exists $reports/congestion.rpt]} {
   set congestion [open $reports/congestion.rpt]

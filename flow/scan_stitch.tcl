@@ -20,8 +20,7 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# Clock domain: the port at the root of a flop's clock, through clock gates
-# and repeaters
+# Clock port behind a flop
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -118,7 +117,7 @@ foreach port $reset_ports {
 set followers [lmap inst [dict values $follower] { $inst getName }]
 puts "scan: [dict size $follower] synchronizers kept in order"
 
-# Chains per domain, in proportion to its flops
+# Chains per domain by flop count
 set chain_counts {}
 set given 0
 dict for {root flops} $domains {
@@ -171,10 +170,8 @@ dict for {root flops} $domains {
 }
 
 # Chain ends
-# The flop nearest the scan_in pin goes first and the flop nearest the
-# scan_out pin last, so that neither port's budget is spent on wire: with
-# only the last flop chosen, chain 10 began in the weight store, about
-# 200 um from its pin, and its scan_in path set the worst setup (run 024).
+# The flop nearest the scan_in pin goes first and the one nearest the
+# scan_out pin last, so that neither port's budget is spent on wire.
 set synchronizers [concat [dict keys $follower] $followers]
 proc nearest_to_pin {block members port skip} {
   set pin [[$block findBTerm $port] getBBox]

@@ -1,4 +1,4 @@
-# Flow settings by stage; lengths in um
+# Flow settings by stage, lengths in um
 
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -30,8 +30,8 @@ set buffer_master fakeregfile_128x64
 set utilization 0.63
 set aspect_ratio 1.6
 set core_margin 2.16
-# Outline fixed at RTL freeze, from the frozen design's synthesis (11,360.3
-# um2 of cells and 34,639.6 um2 of macros at 63% and 1.6:1)
+# Outline fixed at RTL freeze (11,360.3 um2 of cells and 34,639.6 um2 of
+# macros at 63% and 1.6:1)
 set core_width 341.82
 set core_height 213.84
 set pin_channel 18.0
@@ -39,24 +39,19 @@ set pin_channel 18.0
 # too short for a tap is left between them.
 set pair_gap 2.16
 set macro_halo 1.08
-# The south row stands this far above the core's south edge, so that the
-# strip under it, with the die margin, carries wires along the row on M2
-# to M6 below the macros' read pins, where M6 alone crosses a macro (run
-# 024: the last track of overflow gone; 1.08 um moved it into the band).
+# The lift leaves a strip under the south row, with the die margin, for
+# wires along the row on M2 to M6 below the read pins, since only M6 crosses
+# a macro. A lift of 1.08 um moved the overflow into the band.
 set south_row_lift 0.54
 set buffer_west_offset 24.0
 set tap_distance 25
-# Weight macros are told apart by the store's column and row, read from
-# their instance path; buffer macros by lane and half.
+# Macro name patterns
 set weight_column_pattern {g_column\[([0-9]+)\]}
 set weight_row_pattern {g_row\[([0-9]+)\]}
-# Slot of each weight macro in its lane's row of six, counted from the west:
-# for the lane's first column (the lane's half 0) rows 0, 1 and 2, then for
-# its second column. Slots 2p and 2p+1 are pair p, MY and R0 across a pin
-# channel. A column's three macros take neighbouring slots, so two of its
-# word registers share a channel and the third is one channel away, and
-# the multiplexer that reads a column's word spans two channels, not three
-# (run 020).
+# Slot of each weight macro in its lane's row of six, from the west, for the
+# rows of the lane's first column and then of its second. Slots 2p and 2p+1
+# form pair p. A column's macros take neighbouring slots, so the multiplexer
+# that reads a column's word spans two pin channels instead of three.
 set weight_slots {{0 1 2} {3 4 5}}
 set buffer_path_pattern {g_lane\[([0-9]+)\].*u_buffer_(low|high)}
 set output_pattern u_output.*
@@ -94,7 +89,7 @@ set hold_margin 5
 set scan_chains 16
 set reset_ports {rst_n axi_rst_n}
 
-# Clock tree; times in ps
+# Clock tree, times in ps
 # Port registers must sit within 30 ps of the mean arrival, so the whole
 # tree is held to 40 ps.
 set cts_max_skew 40
@@ -113,7 +108,7 @@ set macro_leaf_buffers(single) BUFx16f_ASAP7_75t_L
 set macro_leaf_buffers(shared) BUFx24_ASAP7_75t_L
 set port_buffer_cell BUFx6f_ASAP7_75t_L
 
-# Routing; times in ps and s
+# Routing, times in ps and s
 set route_pin_layer_adjustment 0.15
 set route_upper_layer_adjustment 0.05
 set pin_via_keepout 0.2
@@ -122,7 +117,7 @@ set pin_via_keepout 0.2
 set route_setup_margin 10
 # Sign-off's extraction read hold 7 ps worse than the flow's at the fast
 # corner, and detailed routing read a buffer macro's write data 12 ps
-# worse than its global route (run 024).
+# worse than its global route.
 set route_hold_margin 15
 set route_slack_floor -36
 set route_time_limit 3000

@@ -1,5 +1,4 @@
-# Reports at the end of a stage from the clock tree on, at both corners, for
-# flow/check_stage.py. ROUTED=1 adds the wiring of every net.
+# Stage reports at both corners for the stage check
 
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -23,9 +22,7 @@ report_clock_skew -digits 1 > $reports/clock_skew.txt
 check_setup -verbose > $reports/check_setup.txt
 report_design_area > $reports/area.txt
 
-# Macros
-# Each must be placed and fixed inside the core, at R0 or MY, on the
-# manufacturing grid.
+# Macro legality
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set core [$block getCoreArea]
 set structure [open $reports/structure.txt w]
@@ -51,8 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Supplies
-# Every supply pin of every instance must be on a supply net.
+# Supply connections
 set unconnected 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -70,8 +66,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Wiring
-# A signal net with a driver and a load must carry wire once routed.
+# Wiring, with ROUTED=1
 if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

@@ -1,5 +1,4 @@
-# Timing view of the finished block at one corner, and at the slow corner
-# the LEF abstract
+# Liberty view at one corner, LEF abstract at the slow one
 
 source flow/open_routed.tcl
 

@@ -1,17 +1,14 @@
-# Probe: how far each weight macro's registers stand from the macro's pin
-# edge in a placed or routed database (IN). A register counts as near when
-# it lies within NEAR um (default 20) of the edge in x, which is about the
-# width of a pin channel. Prints one line per register kind.
-#
-#   IN=build/flow/place/dcmb.odb THREADS=4 <layout tool> flow/word_registers.tcl
+# Probe of how far the weight macros' registers stand from their pin edges
 
 source flow/corners.tcl
 read_db $::env(IN)
+
+# Near is within NEAR um of the edge in x, about a pin channel's width
 set near_um [expr {[info exists ::env(NEAR)] ? $::env(NEAR) : 20.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Pin edge of each weight macro, by its store row and column
+# Pin edge of each weight macro
 set edges [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $weight_master} continue
@@ -26,8 +23,7 @@ if {[dict size $edges] != 12} {
   error "word_registers: [dict size $edges] weight macros, not 12"
 }
 
-# A register of a macro's wrapper: the macro's store row and column as the
-# floorplan reads them, then the register's name
+# Wrapper registers by row, column and name
 set register_pattern $weight_row_pattern
 append register_pattern {\.} $weight_column_pattern {\.([a-z_]+)}
 set counts [dict create]
