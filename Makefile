@@ -27,7 +27,7 @@ LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan pdn place cts route finish eco recover handoff signoff check early picture layout-picture ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco recover handoff signoff check early picture pictures ci clean FORCE
 all: finish
 
 # A stage's inputs.sha is rewritten only when the hashes of its inputs
@@ -210,16 +210,18 @@ check: $(BUILD)/place/dcmb.odb
 early: $(BUILD)/place/dcmb.odb
 	$(SIGNOFF) run signoff/dcmb.toml --early $(BUILD)/place/dcmb.def --out build/signoff_early
 
-# The picture is drawn fine enough to show every cell, then cut to 16
-# colours (pngquant, from Debian) to stay small.
+# Placement picture of a stage under work. It is drawn fine enough to show
+# every cell, then cut to 16 colours (pngquant, from Debian) to stay small.
 picture: $(BUILD)/place/dcmb.odb
 	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	pngquant --force --output $(BUILD)/place/placement.png 16 $(BUILD)/place/placement_full.png
 
-# The routed layout for the README, in the same way
-layout-picture: $(BUILD)/finish/checked
-	WIRES=1 DEF=$(BUILD)/finish/dcmb.def PNG=$(BUILD)/finish/layout_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/finish/picture.log 2>&1
-	pngquant --force --output $(BUILD)/finish/layout.png 16 $(BUILD)/finish/layout_full.png
+# The README's pictures, drawn in the same way from the recovered layout
+pictures: $(BUILD)/recover/checked
+	DEF=$(BUILD)/recover/dcmb.def PNG=$(BUILD)/recover/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/recover/picture.log 2>&1
+	pngquant --force --output doc/placement.png 16 $(BUILD)/recover/placement_full.png
+	WIRES=1 DEF=$(BUILD)/recover/dcmb.def PNG=$(BUILD)/recover/layout_full.png $(VIEWER) flow/picture.tcl >> $(BUILD)/recover/picture.log 2>&1
+	pngquant --force --output doc/layout.png 16 $(BUILD)/recover/layout_full.png
 
 # Continuous integration: sign-off's source checks, the flow as far as it
 # goes, the floorplan and scan check, and the early sign-off run
