@@ -1,0 +1,15 @@
+Run records
+===========
+
+Each run that changed the layout or signed it off has a record here, with its cause, its fix and lines from its reports. ``runs.csv`` holds the main figures of every run, and ``signoff.csv`` the figures that sign-off's record check holds later runs to (written by ``make signoff SIGNOFF_FLAGS=--record``).
+
+How the signed-off layout came about
+------------------------------------
+
+Runs 001 to 012 brought up the flow, placed the two rows of weight macros along the north and south edges with pin channels between the pairs, moved the output formatter to the east edge, and closed the first whole sign-off of the frozen design. Run 013 added the first hold ECO buffer (in front of a macro pin), and run 015 was the first SIGNOFF PASS of the recovered layout.
+
+Runs 014, 016 and 018 looked for the last tracks of global-route overflow at the mouths of the pin channels, and adopted none of their changes. Run 020 gave each store column's macros neighbouring slots, so that the multiplexer reading a column's word spans two channels instead of three, and left one track of overflow. Runs 021 and 023 signed that layout off. Run 022 found that the layout tool, under the functional constraints, takes the kit's conditional full-adder arcs in the lanes, which read some lane paths slower, and the route stage now repairs setup in that reading as well.
+
+Run 024 lifted the south weight row 0.54 um off the core's south edge, which leaves the global route with no overflow. It also closed what the lift exposed: a clock leaf that carried two weight macros (62.1 ps of clock slew at TT against 60, now a leaf for each macro), scan chains that started in the weight store (each chain now starts at the flop nearest its ``scan_in`` pin), and short hold ends in the lanes' functional reading. Run 026 made that reading a check of its own (``make functional-timing``) and padded twelve more of its short ends, for 16 hold ECO buffers in all. Its whole sign-off is the record in ``signoff.csv``.
+
+Runs 025 and 027 to 030 are release runs on fresh clones. Each passed the release bars with every recorded figure equal to run 026's, and the recovered DEF and netlist of runs 028 to 030 are byte-identical to run 027's.
