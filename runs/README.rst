@@ -13,3 +13,5 @@ Runs 014, 016 and 018 looked for the last tracks of global-route overflow at the
 Run 024 lifted the south weight row 0.54 um off the core's south edge, which leaves the global route with no overflow. It also closed what the lift exposed: a clock leaf that carried two weight macros (62.1 ps of clock slew at TT against 60, now a leaf for each macro), scan chains that started in the weight store (each chain now starts at the flop nearest its ``scan_in`` pin), and short hold ends in the lanes' functional reading. Run 026 made that reading a check of its own (``make functional-timing``) and padded twelve more of its short ends, for 16 hold ECO buffers in all. Its whole sign-off is the record in ``signoff.csv``.
 
 Runs 025 and 027 to 030 are release runs on fresh clones. Each passed the release bars with every recorded figure equal to run 026's, and the recovered DEF and netlist of runs 028 to 030 are byte-identical to run 027's.
+
+Run 031 is the release run of release 1.0 (commit 1b9632d, tag ``v1.0``), again with every recorded figure equal to run 026's and the recovered DEF and netlist byte-identical to run 027's.
