@@ -56,3 +56,36 @@ $(EQCHECK_DIR)/%/in/net.v: $(EQCHECK_DIR)/%/layout.v tools/eqcheck/remove_ports.
 equivalence-%: $(EQCHECK_DIR)/%/in/net.v $(EQCHECK_DIR)/%/in/ref.v $(BUILD)/synth/dcmb.v
 	@echo "eqcheck: $(EQCHECK_DIR)/$*/in/net.v against the RTL"
 	@tools/eqcheck/prove.sh $(EQCHECK_DIR)/$* $(BUILD)/synth/stages $(EQCHECK_LIBS)
+
+# Release 1.1: the ECO's layout against the patched RTL, with the stages of
+# its synthesis as hints. The self-test proves the same netlist with the OR
+# before bit 3 of the read data turned into an AND, which must not pass:
+# the checker has to give a verdict other than equivalent. It reads
+# INCONCLUSIVE within its budget there, not NOT-EQUIVALENT.
+$(EQCHECK_DIR)/eco_reference/inputs.sha: $(ECO_COPY)/design.json FORCE
+	$(call hash_inputs,$(ECO_RTL),LANES=$(LANES))
+
+$(EQCHECK_DIR)/eco_reference/dcmb.v: $(EQCHECK_DIR)/eco_reference/inputs.sha
+	$(SYNTHESIS) ref --top dcmb -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
+	  --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	  --findings $(@D)/findings.txt -o $@ $(ECO_RTL) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+
+$(EQCHECK_DIR)/eco_saturated/in/ref.v $(EQCHECK_DIR)/eco_selftest/in/ref.v: $(EQCHECK_DIR)/eco_reference/dcmb.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(EQCHECK_DIR)/eco_selftest/in/net.v: $(EQCHECK_DIR)/eco_saturated/in/net.v
+	@mkdir -p $(@D)
+	sed -E 's/^( *)OR2x2(_ASAP7_75t_[A-Z]+ eco_sat_rdata_d_3 )/\1AND2x2\2/' $< > $@
+	! cmp -s $< $@
+
+.PHONY: equivalence-eco equivalence-eco-selftest
+equivalence-eco: $(EQCHECK_DIR)/eco_saturated/in/net.v $(EQCHECK_DIR)/eco_saturated/in/ref.v $(ECO_SYNTH)/dcmb.v
+	@echo "eqcheck: $(EQCHECK_DIR)/eco_saturated/in/net.v against the patched RTL"
+	@tools/eqcheck/prove.sh $(EQCHECK_DIR)/eco_saturated $(ECO_SYNTH)/stages $(EQCHECK_LIBS)
+
+equivalence-eco-selftest: $(EQCHECK_DIR)/eco_selftest/in/net.v $(EQCHECK_DIR)/eco_selftest/in/ref.v $(ECO_SYNTH)/dcmb.v
+	@echo "eqcheck: the ECO's netlist with one gate changed against the patched RTL, which must not pass"
+	! tools/eqcheck/prove.sh $(EQCHECK_DIR)/eco_selftest $(ECO_SYNTH)/stages $(EQCHECK_LIBS) > $(EQCHECK_DIR)/eco_selftest.log 2>&1
+	grep 'Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)' $(EQCHECK_DIR)/eco_selftest.log
