@@ -34,7 +34,7 @@ all: finish
 # change, so the stage behind it runs again only then.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1) && echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -177,31 +177,38 @@ $(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb signoff/pending
 
 recover: $(BUILD)/recover/checked
 
-# Hand-off views of the recovered layout: GDS, LEF abstract, Liberty at SS
+# Hand-off views of a signed-off layout: GDS, LEF abstract, Liberty at SS
 # and FF (one session a corner), netlist, SPEF, SDC as written and resolved
-# for each mode and corner, and the Vt mix and leakage before and after
-# recovery
-HANDOFF := $(BUILD)/handoff
-HANDOFF_STAGE := $(BUILD)/recover
-handoff: $(BUILD)/recover/checked
-	@mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $(FUNC_SDC) | sed 's|constraints/dcmb_ports.sdc|$(HANDOFF)/dcmb_ports.sdc|' > $(HANDOFF)/dcmb_views.sdc
-	grep -v '^set_driving_cell' constraints/dcmb_ports.sdc > $(HANDOFF)/dcmb_ports.sdc
+# for each mode and corner, and the Vt mix and leakage against the layout
+# before. Arguments: stage folder, output folder, make targets of the Vt
+# mix and leakage.
+define write_views
+	@mkdir -p $(2)
+	grep -v '^set_driving_cell' $(FUNC_SDC) | sed 's|constraints/dcmb_ports.sdc|$(2)/dcmb_ports.sdc|' > $(2)/dcmb_views.sdc
+	grep -v '^set_driving_cell' constraints/dcmb_ports.sdc > $(2)/dcmb_ports.sdc
 	for corner in slow fast; do \
-	  IN=$(HANDOFF_STAGE)/dcmb.odb SPEF=$(HANDOFF_STAGE)/dcmb.spef SDC=$(HANDOFF)/dcmb_views.sdc CORNER=$$corner \
-	    OUT=$(HANDOFF) $(LAYOUT) flow/views.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	  IN=$(1)/dcmb.odb SPEF=$(1)/dcmb.spef SDC=$(2)/dcmb_views.sdc CORNER=$$corner \
+	    OUT=$(2) $(LAYOUT) flow/views.tcl > $(2)/$$corner.log 2>&1 || exit 1; \
 	done
-	python3 checks/views.py $(HANDOFF)/dcmb_slow.lib $(HANDOFF)/dcmb_fast.lib > $(HANDOFF)/views.txt; status=$$?; cat $(HANDOFF)/views.txt; exit $$status
-	cp $(HANDOFF_STAGE)/dcmb.gds $(HANDOFF_STAGE)/dcmb.v $(HANDOFF_STAGE)/dcmb.spef $(HANDOFF)/
-	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(HANDOFF)/
+	python3 checks/views.py $(2)/dcmb_slow.lib $(2)/dcmb_fast.lib > $(2)/views.txt; status=$$?; cat $(2)/views.txt; exit $$status
+	cp $(1)/dcmb.gds $(1)/dcmb.v $(1)/dcmb.spef $(2)/
+	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(2)/
 	for corner in slow fast; do for mode in func shift; do \
-	  IN=$(HANDOFF_STAGE)/dcmb.odb SPEF=$(HANDOFF_STAGE)/dcmb.spef SDC=constraints/dcmb_$$mode.sdc CORNER=$$corner \
-	    OUT=$(HANDOFF)/dcmb_$${mode}_$$corner.sdc $(LAYOUT) flow/resolve_sdc.tcl > $(HANDOFF)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  if grep -q '^source' $(HANDOFF)/dcmb_$${mode}_$$corner.sdc || ! grep -q -- '-reference_pin' $(HANDOFF)/dcmb_$${mode}_$$corner.sdc; then \
+	  IN=$(1)/dcmb.odb SPEF=$(1)/dcmb.spef SDC=constraints/dcmb_$$mode.sdc CORNER=$$corner \
+	    OUT=$(2)/dcmb_$${mode}_$$corner.sdc $(LAYOUT) flow/resolve_sdc.tcl > $(2)/sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  if grep -q '^source' $(2)/dcmb_$${mode}_$$corner.sdc || ! grep -q -- '-reference_pin' $(2)/dcmb_$${mode}_$$corner.sdc; then \
 	    echo "handoff: dcmb_$${mode}_$$corner.sdc still sources a file or has no port budget against a register"; exit 1; fi; \
 	done; done
-	$(MAKE) -s --no-print-directory vt-mix leakage > $(HANDOFF)/vt_mix.txt; status=$$?; cat $(HANDOFF)/vt_mix.txt; exit $$status
-	ls -l $(HANDOFF)
+	$(MAKE) -s --no-print-directory $(3) > $(2)/vt_mix.txt; status=$$?; cat $(2)/vt_mix.txt; exit $$status
+	ls -l $(2)
+endef
+
+# Release 1.0's views from the recovered layout, and release 1.1's beside
+# them from the ECO's layout
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/recover/checked $(BUILD)/eco_saturated/checked
+	$(call write_views,$(BUILD)/recover,$(HANDOFF)/1.0,vt-mix leakage)
+	$(call write_views,$(BUILD)/eco_saturated,$(HANDOFF)/1.1,eco-vt-mix)
 
 # Checks of the placed design
 check: $(BUILD)/place/dcmb.odb
@@ -224,7 +231,8 @@ pictures: $(BUILD)/recover/checked
 	pngquant --force --output doc/layout.png 16 $(BUILD)/recover/layout_full.png
 
 # Continuous integration: sign-off's source checks, the flow as far as it
-# goes, the floorplan and scan check, and the early sign-off run
+# goes, the floorplan and scan check, the early sign-off run, and release
+# 1.1's ECO with its benches, scan shift and equivalence
 ci:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) bench
@@ -237,21 +245,32 @@ ci:
 	$(MAKE) early
 	$(MAKE) route
 	$(MAKE) equivalence
+	$(MAKE) eco-copy
+	$(SIGNOFF) run signoff/dcmb_eco.toml --only lock,design,bench --out build/signoff_ci_eco
+	$(MAKE) eco-saturated
+	$(MAKE) eco-bench
+	$(MAKE) eco-scan
+	$(MAKE) equivalence-eco
 
 # Sign-off: the whole flow from a clean build to GDS with the hold ECO and
 # the leakage recovery, the sign-off command in both modes on the recovered
-# layout, the project's own checks and the hand-off views. Every part runs,
-# and the target fails at the end if any part failed. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv. The sign-off command runs on four
-# cores, since a run on eight ran out of memory beside other jobs.
+# layout (release 1.0), then release 1.1's ECO on that layout with its own
+# sign-off run, the project's own checks of both and the hand-off views.
+# Every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The sign-off command runs
+# on four cores, since a run on eight ran out of memory beside other jobs.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_COPY)
 	$(MAKE) recover
 	status=0; \
 	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=recover $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	for check in xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest handoff; do $(MAKE) $$check || status=1; done; \
+	for check in xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco-saturated eco-copy eco-synth || status=1; \
+	$(SIGNOFF) run signoff/dcmb_eco.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_eco || status=1; \
+	$(MAKE) functional-timing FUNCTIONAL_STAGE=$(BUILD)/eco_saturated FUNCTIONAL_SPEF=build/signoff_eco/parasitics FUNCTIONAL=$(CHECKS)/functional_eco || status=1; \
+	for check in eco-bench eco-scan eco-vt-mix equivalence-eco equivalence-eco-selftest handoff; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:
@@ -259,4 +278,5 @@ clean:
 
 include checks/checks.mk
 include tb/benches.mk
+include eco/saturated.mk
 include tools/equivalence.mk

@@ -60,12 +60,14 @@ clock-tree: $(BUILD)/recover/checked
 	  grep '^clock_tree' $(CHECKS)/clock_tree/$$corner.log || exit 1; \
 	done
 
-# Functional timing of the recovered layout on sign-off's parasitics of the
-# same build, as make signoff leaves them in build/signoff, or from
-# FUNCTIONAL_SPEF=FOLDER. Setup at SS also covers the ends listed at FF.
+# Functional timing of the recovered layout, or of FUNCTIONAL_STAGE, on
+# sign-off's parasitics of the same build, as make signoff leaves them in
+# build/signoff, or from FUNCTIONAL_SPEF=FOLDER. Setup at SS also covers
+# the ends listed at FF.
 FUNCTIONAL_SPEF ?= build/signoff/parasitics
-FUNCTIONAL := $(CHECKS)/functional
-functional_timing = CORNER=$(1) IN=$(BUILD)/recover/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \
+FUNCTIONAL ?= $(CHECKS)/functional
+FUNCTIONAL_STAGE ?= $(BUILD)/recover
+functional_timing = CORNER=$(1) IN=$(FUNCTIONAL_STAGE)/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \
 	  ENDS=$(4) OUT=$(5) $(LAYOUT) checks/functional_timing.tcl > $(5:.txt=.log) 2>&1
 
 functional-timing: $(BUILD)/recover/checked

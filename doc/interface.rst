@@ -154,6 +154,10 @@ Addresses are byte addresses of 32-bit registers. Reads of a write-only field re
      - DELIVERED
      - RO
      - Carriers transferred at the demapper port, 32 bits, wrapping
+   * - 0x018
+     - SATURATED
+     - RW1C
+     - From release 1.1. Bit c (0 to 15) is set when a carrier of channel c enters the output queue with the real or imaginary part of its combined value clamped by the output saturation. Writing 1 to bit c clears it, and writing 0 leaves it. Bits 31:16 read 0.
    * - 0x020
      - INIT_WEIGHT
      - RW
@@ -185,6 +189,8 @@ Access rules:
 * A write to WCMD is answered only when its command has finished. A weight read or write takes a few cycles, and an initialization 48 cycles of ``clk`` plus the crossing. The command completes with SLVERR and changes nothing (WDATA included) when the channel is not idle or the group is above 47.
 * Channel initialization writes INIT_WEIGHT into every weight of the channel's 48 groups.
 
+SATURATED tells the demodulator's gain control which channels clip. The clamp that sets it is the output saturation y = sat16(rne(S, 14)) of the combining (specification, Combining and the weight update, step 3), whose result is the ``dm_data`` that the demapper receives. A carrier is clamped when rne(S, 14) of its real or its imaginary part lies outside -32768 .. 32767. The clamps of the error, the scaled error and the weight update never set it. Every carrier that reaches the demapper port counts, whatever its class, and a dropped or discarded carrier never does. A carrier enters the output queue at least one ``clk`` cycle before it is offered at the port, so a read whose request starts after a carrier's transfer sees its bit. Like the counters, SATURATED is kept through an AXI reset alone. Release 1.0 answers 0x018 as an address not in the table.
+
 The weights in the macros are not defined at power-up and are kept through a core reset, so a channel must be initialized, or written weight by weight, before it is enabled.
 
 Requests that meet
@@ -214,6 +220,8 @@ Requests that meet
      - Takes effect from the next carrier to reach the input stage's commit or the slicer, which can fall inside a symbol. Configure a channel while it is disabled.
    * - FLUSH while no run is open
      - No effect.
+   * - A write that clears bit c of SATURATED takes effect in the same ``clk`` cycle as a clamped carrier of channel c enters the output queue (release 1.1)
+     - The bit stays set, so no clip is lost.
    * - A request not yet answered when the core's reset takes effect (within 4 ``clk`` cycles after ``rst_n`` falls)
      - Answered with SLVERR, read data 0. The command may have been partly carried out (an initialization stops where it is). A request that the core finished before that is answered normally.
    * - AW, W or AR while the core is in reset

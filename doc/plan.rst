@@ -268,6 +268,13 @@ Host access
 
 A host read or write of one weight, and the initialization of a channel (every weight of its 48 groups set to INIT_WEIGHT), run only for a channel that is idle: disabled, with no run queued, active or draining. Otherwise the command completes with SLVERR and changes nothing. A host write is a read-modify-write of its 256-bit word, and the store carries out one macro operation at a time, so no load or write-back can fall between its read and its write. The idle status bit of each channel is the condition above.
 
+Clamp flags
+~~~~~~~~~~~
+
+Release 1.1 adds SATURATED (0x018), which tells the demodulator's gain control which channels clip. Bit c is set when a carrier of channel c enters the output queue with either part of its output y = sat16(rne(S, 14)) clamped (step 3 above), that is, when rne(S, 14) of the real or the imaginary part lies outside -32768 .. 32767. A value that rounds to exactly 32767 or -32768 is not clamped. The clamps of the error, the scaled error and the weight update never set a bit, and a carrier that is dropped or discarded never reaches the queue. The slicer registers the clamp with the output value at its saturate stage, and the register file sets the bit in the cycle in which the carrier is pushed into the output queue, at least one cycle before the carrier is offered at the port.
+
+The host clears a bit by writing 1 to it with a full strobe. A write with any other strobe completes with SLVERR and changes nothing, as for every register. When a clear and a set of the same bit fall in the same cycle, the set wins, so no clip is lost. A core reset clears SATURATED and an AXI reset alone keeps it. Release 1.1 is built as a functional ECO on release 1.0's signed-off layout (Physical plan, ECO stages).
+
 Clocks, resets and modes
 ------------------------
 
@@ -340,6 +347,8 @@ Clock tree. The macros' clock pins are on the register tree, each weight macro o
 Test. Full scan with 16 chains stitched by location, no chain mixing ``clk`` and ``axi_clk``. The 20,500 flops on ``clk`` form chains 0 to 14 of about 1,360 flops each, and the 96 flops of the AXI front end form chain 15 on ``axi_clk``, which is as long as that domain allows. Each chain starts at the flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, so that neither port's budget is spent on wire (a chain that began in the weight store set the worst setup, run 024), and the ends of chain 15 are timed on ``axi_clk``. Each lane and the weight store have their own clock gate, and the buffer macros' port clocks are gated in their wrapper by each port's enable, since the macro's Liberty charges 1.345 pJ on every clock edge. In functional mode the weight store's clock runs only while the store's reset is asserted or a load, a write-back or a host weight command is pending or under way. A loaded bank whose run is still in the lanes does not keep it running, so the gate is closed through most of a run and stays closed once the traffic has drained.
 
 ECO stages. After fill, two scripted stages change the routed database and nothing else. The hold ECO puts a delay buffer in front of each macro pin that sign-off found short of hold, and of fifteen register pins after the lanes' full adders: the three whose hold the layout tool reads negative under the functional constraints (run 024), and twelve more that it reads under 10 ps of hold where a buffer still leaves 17 ps of setup (run 026). The leakage recovery then moves combinational and tie cells from SLVT and LVT to RVT, or SLVT cells to LVT where RVT is too slow, wherever the setup slack through the cell stays at 30 ps or more on the flow's extraction, both with ``scan_en`` free and with it held at 0 as in the functional mode, and the slew on the cell's nets stays at 300 ps or less (20 ps inside the kit's 320 ps limit), and fills the gaps again. The flavors of a cell share its outline, pins and wiring and differ only in the implant layers, so the recovery changes no wire. The clock network, the registers and the port buffers keep their flavors, so the tree's skew and the registers' hold needs stay as built. The recovered layout is the one signed off and handed over, and sign-off holds it to the finished layout (cells, places, clock tree, pins and outline).
+
+Functional ECO of release 1.1. SATURATED (Clamp flags, above) is built on release 1.0's recovered layout by a scripted stage (flow/eco_saturated.tcl), while release 1.0's RTL and scripts stay as they are. The RTL change is a patch (eco/saturated.patch) that make applies to a copy of the project together with the model, bench and design file changes, and the patched RTL is synthesized with release 1.0's settings only to give the netlist that the ECO is proved against. No tool computes the gate change, so the script writes it by hand: 122 gates and 18 scan flops, wired to the inverted outputs of the existing registers that the new logic reads, with a gate spliced in front of the D pins of ``decode_error`` and of bits 15:0 of the read data. The new flops take the register names that synthesis gives the patched RTL, their clock from the nearest leaf of the same clock, and their place in the scan chain behind the nearest flop of a ``clk`` chain. With fill taken out and every existing cell locked, the new cells are legalized next to the cells that they connect to and their nets are routed incrementally. A second round with every existing cell and net dont_touch repairs the new paths (17 buffers and resized new cells), and where a spliced gate still leaves a path under the 10 ps margin on the flow's extraction, the slowest cell of that path moves to a faster flavor of the same outline (5 cells). New cells then move to slower flavors where 30 ps of setup remain, as in the leakage recovery, and fill goes back. Make proves the result against the patched RTL (``make equivalence-eco``) and shifts every chain through it (``make eco-scan``), and sign-off judges it with its own configuration, which holds it to release 1.0's layout in ports, pins, pin order, outline, placement and clock tree, the new flops and the fill aside.
 
 Stage checks. Every layout stage ends with a check of its reports (flow/check_stage.py) that stops the flow on a constraint that matches nothing, an unconstrained endpoint not listed with its reason in the flow's timing gaps, an illegal macro, an unconnected supply or an unrouted net. On a routed stage it also stops on negative slack at either corner, on a slew, capacitance or fanout violation, on global-route overflow (read from the router's log, since the router writes no congestion report without overflow) and on a router violation, unless signoff/pending lists the item with its figure. Before routing, slack and electrical figures rest on estimated wires and are printed, not judged.
 
