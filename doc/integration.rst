@@ -10,10 +10,13 @@ specification, Physical plan. Figures below name the run that gave them
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/flow/handoff`` from the
-recovered layout, which is the one signed off: the flow's last stage after
-the hold ECO and the leakage recovery (specification, Physical plan, ECO
-stages). ``make signoff`` ends with it.
+``make handoff`` writes the views of each release into its own folder:
+``build/flow/handoff/1.0`` from release 1.0's recovered layout, the flow's
+last stage after the hold ECO and the leakage recovery, and
+``build/flow/handoff/1.1`` from release 1.1's layout, which is release
+1.0's with the functional ECO that adds SATURATED (specification, Physical
+plan, ECO stages). Both folders hold the same files. ``make signoff`` ends
+with it.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +64,21 @@ stages). ``make signoff`` ends with it.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``
-     - Vt mix and typical-corner leakage before and after recovery
+     - Vt mix and typical-corner leakage before and after recovery (1.0),
+       or before and after the ECO (1.1)
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0 only by the SATURATED register
+(interface, Registers) and the cells that implement it. Ports, pins, pin
+order, outline and the placement of every release 1.0 cell are unchanged,
+and the clock tree gains the 18 new flops as sinks on existing leaves.
+Seventeen of them join scan chain 2, which grows to 1,391 flops, and one
+joins chain 3. The chain order of release 1.1 is written to
+``build/flow/eco_saturated/scan_chains.txt``. A top that takes release 1.1
+needs its new views, since the netlist, SPEF, GDS and timing models all
+change.
 
 Outline, pins and supplies
 --------------------------

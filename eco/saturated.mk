@@ -6,7 +6,7 @@
 
 ECO_PATCH := eco/saturated.patch
 ECO_COPY := build/eco_saturated
-ECO_COPIED := Makefile design.json rtl model tb tests checks tools
+ECO_COPIED := Makefile design.json rtl model tb tests checks tools eco
 ECO_RTL := $(addprefix $(ECO_COPY)/tree/,$(RTL))
 ECO_STAGE := $(BUILD)/eco_saturated
 ECO_SYNTH := $(BUILD)/eco_synth

@@ -96,7 +96,8 @@ proc splice {name} {
 proc flop {name d} {
   global new_cells touched
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
+  # Brackets are escaped in the database, as in the names synthesis wrote
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] [string map {[ \\[ ] \\]} $name]]
   [$cell findITerm D] connect $d
   set q [new_net "q_[regsub -all {[^A-Za-z0-9]+} $name _]"]
   [$cell findITerm QN] connect $q
@@ -372,7 +373,7 @@ foreach flop $flops {
   [$flop findITerm SI] connect $net
   [$flop findITerm SE] connect [[$successor findITerm SE] getNet]
   lappend touched $net [[$successor findITerm SE] getNet]
-  set listing [linsert $listing [expr {$best + 1}] [list $chain clk [$flop getName]]]
+  set listing [linsert $listing [expr {$best + 1}] [list $chain clk [string map {\\ {}} [$flop getName]]]]
   puts "eco: [$flop getName] in chain $chain after $previous"
 }
 set chains [open $::env(SCAN_CHAINS) w]
