@@ -13,3 +13,17 @@ dcmb,setup_slack_ns,0.021008
 dcmb,synth_cells,71057
 dcmb,timed_endpoints,88036
 dcmb,wire_length_um,952824
+dcmb_eco,bench_carriers_per_us,85.33
+dcmb_eco,cell_area_um2,14832.1
+dcmb_eco,core_area_um2,73094.8
+dcmb_eco,die_area_um2,75513.9
+dcmb_eco,excepted_endpoints,8
+dcmb_eco,exceptions,6
+dcmb_eco,hold_slack_ns,0.006528
+dcmb_eco,max_delays_ns,2.196
+dcmb_eco,period_ns,0.732422
+dcmb_eco,power_mw,100.518
+dcmb_eco,setup_slack_ns,0.017577
+dcmb_eco,synth_cells,71085
+dcmb_eco,timed_endpoints,88108
+dcmb_eco,wire_length_um,956490
