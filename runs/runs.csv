@@ -75,3 +75,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030-release-signoff,2026-12-22,78e807e,signoff --release on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49683,91595
 031-release-1.0,2026-12-23,1b9632d,signoff --release on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49683,91595
 032-release-1.1-eco,2026-12-23,886392e,signoff --record of signoff/dcmb_eco.toml on the ECO stage (SIGNOFF PASS),17.6,0.0,6.5,,0,,91752
+033-release-1.0-1.1,2026-12-23,6e3aae3,signoff --release of both releases (SIGNOFF PASS dcmb and dcmb_eco),17.6,0.0,6.5,,0,,91752
