@@ -408,28 +408,13 @@ puts [format "eco: after the edits, worst setup %.2f ps, worst hold %.2f ps" [ex
 # Repair of the new paths
 # Every cell and net that stood before the ECO is dont_touch, so the
 # repairs size and buffer the new logic only.
-set new_names [dict create]
-foreach cell $new_cells {
-  dict set new_names [$cell getName] 1
-}
-set fixed {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend fixed $inst
-  }
-}
-set new_nets [dict create]
-foreach cell $new_cells {
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [string match eco_sat_* [$net getName]]} {
-      dict set new_nets [$net getName] 1
-    }
-  }
+set old_names [dict create]
+foreach inst $existing {
+  $inst setDoNotTouch 1
+  dict set old_names [$inst getName] 1
 }
 foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]]} {
+  if {![string match eco_sat_net_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -437,26 +422,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-set fixed_names [dict create]
-foreach inst $fixed {
-  dict set fixed_names [$inst getName] 1
+set created [dict create]
+foreach cell $new_cells {
+  dict set created [$cell getName] 1
 }
 set repaired {}
 foreach inst [$block getInsts] {
-  if {![dict exists $fixed_names [$inst getName]]} {
+  if {![dict exists $old_names [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend repaired $net
       }
     }
-    if {![dict exists $new_names [$inst getName]]} {
+    if {![dict exists $created [$inst getName]]} {
       lappend new_cells $inst
     }
   }
 }
 legalize_and_route $repaired
-foreach inst $fixed {
+foreach inst $existing {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
