@@ -28,11 +28,16 @@ equivalence: equivalence-$(LAST_STAGE)
 $(EQCHECK_DIR)/reference/inputs.sha: FORCE
 	$(call hash_inputs,$(RTL),LANES=$(LANES))
 
-$(EQCHECK_DIR)/reference/dcmb.v: $(EQCHECK_DIR)/reference/inputs.sha
+# Reference netlist of the RTL files given
+define write_reference
 	$(SYNTHESIS) ref --top dcmb -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
 	  --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	  --findings $(@D)/findings.txt -o $@ $(RTL) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	  --findings $(@D)/findings.txt -o $@ $(1) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(@D)/findings.txt || true
+endef
+
+$(EQCHECK_DIR)/reference/dcmb.v: $(EQCHECK_DIR)/reference/inputs.sha
+	$(call write_reference,$(RTL))
 
 $(EQCHECK_DIR)/%/in/ref.v: $(EQCHECK_DIR)/reference/dcmb.v
 	@mkdir -p $(@D)
@@ -66,9 +71,7 @@ $(EQCHECK_DIR)/eco_reference/inputs.sha: $(ECO_COPY)/design.json FORCE
 	$(call hash_inputs,$(ECO_RTL),LANES=$(LANES))
 
 $(EQCHECK_DIR)/eco_reference/dcmb.v: $(EQCHECK_DIR)/eco_reference/inputs.sha
-	$(SYNTHESIS) ref --top dcmb -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
-	  --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	  --findings $(@D)/findings.txt -o $@ $(ECO_RTL) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	$(call write_reference,$(ECO_RTL))
 
 $(EQCHECK_DIR)/eco_saturated/in/ref.v $(EQCHECK_DIR)/eco_selftest/in/ref.v: $(EQCHECK_DIR)/eco_reference/dcmb.v
 	@mkdir -p $(@D)
