@@ -29,8 +29,11 @@ $(CHECKS)/scan/dcmb.v: $(BUILD)/place/dcmb.odb
 $(CHECKS)/scan/chains.txt: $(CHECKS)/scan/dcmb.v $(BUILD)/place/scan_chains.txt
 	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $@
 
+# Scan shift simulation of a netlist through its traced chains
+scan_shift = $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(1) $(MACRO_MODELS),$(CELL_MODELS),+chains=$(2))
+
 scan: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
-	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/dcmb.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
+	$(call scan_shift,$(CHECKS)/scan/dcmb.v,$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/scan/log.txt
 
 # Starting and placed utilization
@@ -105,7 +108,7 @@ check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	python3 checks/views.py --selftest
 	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $< > $(CHECKS)/scan/crossed.v
 	! cmp -s $< $(CHECKS)/scan/crossed.v
-	! $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(CHECKS)/scan/crossed.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
+	! $(call scan_shift,$(CHECKS)/scan/crossed.v,$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
 	grep '^scan_shift chains=.* mismatches=[1-9][0-9]* FAIL$$' $(CHECKS)/scan/crossed.log
 	$(call rtl_copy,$(CHECKS)/xprop_bad,dcmb_axi.sv,$(XPROP_BAD_SED))
 	! $(call simulate_rtl,xprop_tb,tb/xprop_tb.sv $(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(wildcard rtl/models/*.sv)) > $(CHECKS)/xprop_bad/log.txt 2>&1

@@ -70,7 +70,7 @@ $(ECO_SCAN)/chains.txt: $(ECO_SCAN)/dcmb.v
 	python3 checks/scan_chains.py $< --listing $(ECO_STAGE)/scan_chains.txt --out $@
 
 eco-scan: $(ECO_SCAN)/chains.txt $(CELL_MODELS)
-	$(call simulate_netlist,scan_tb,tb/scan_tb.sv $(ECO_SCAN)/dcmb.v $(MACRO_MODELS),$(CELL_MODELS),+chains=$<) > $(ECO_SCAN)/log.txt 2>&1 || { tail -20 $(ECO_SCAN)/log.txt; exit 1; }
+	$(call scan_shift,$(ECO_SCAN)/dcmb.v,$<) > $(ECO_SCAN)/log.txt 2>&1 || { tail -20 $(ECO_SCAN)/log.txt; exit 1; }
 	@grep ' PASS$$' $(ECO_SCAN)/log.txt
 
 # Vt mix and leakage of release 1.0's layout and of the ECO's
