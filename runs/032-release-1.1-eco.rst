@@ -25,15 +25,21 @@ read data). The slowest cell of each worst path then moves to a faster
 flavor of the same outline, which took 5 old cells, and 27 new cells go
 back to slower flavors where 30 ps of setup remain.
 
-Three faults were found on the way and mended before this run. The
-legalization of the repair round moved 6 old cells by one site, because
-only cells marked PLACED had been locked, and the frozen check caught it.
-Every old cell now stays locked from the start of the stage until fill
-goes back. The new flops had names with bare brackets, while the database
-holds every other register's brackets escaped, so sign-off's extraction
-found 39 of their nets open. And the first self-test of the equivalence
-proved release 1.0's layout against the patched RTL, which the checker
-could not decide. It now changes one gate of the ECO netlist.
+Four sign-off runs of the ECO were stopped before this one (runs.csv, rows
+032-eco-attempt-0 to 3). The first was stopped by hand, because the
+repairs had left 60 new cells at SLVT, and the step that moves new cells
+to slower flavors was added. The second stopped when power and IR drop
+could not read the netlist, because new cells and new nets shared names,
+and new nets now take the prefix eco_sat_net_. The third stopped on the
+frozen check, since the legalization of the repair round had moved 6 old
+cells by one site: only cells marked PLACED had been locked. Every old
+cell now stays locked from the start of the stage until fill goes back.
+In the fourth, the new flops had names with bare brackets, while the
+database holds every other register's brackets escaped, so sign-off's
+extraction found 39 of their nets open. Apart from these, the first
+self-test of the equivalence proved release 1.0's layout against the
+patched RTL, which the checker could not decide. It now changes one gate
+of the ECO netlist.
 
 .. list-table::
    :header-rows: 1

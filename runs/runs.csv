@@ -76,3 +76,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031-release-1.0,2026-12-23,1b9632d,signoff --release on the recover stage (SIGNOFF PASS),21.0,0.0,6.5,0,0,49683,91595
 032-release-1.1-eco,2026-12-23,886392e,signoff --record of signoff/dcmb_eco.toml on the ECO stage (SIGNOFF PASS),17.6,0.0,6.5,,0,,91752
 033-release-1.0-1.1,2026-12-23,6e3aae3,signoff --release of both releases (SIGNOFF PASS dcmb and dcmb_eco),17.6,0.0,6.5,,0,,91752
+032-eco-attempt-0,2026-12-23,working tree before cb8a261,signoff of signoff/dcmb_eco.toml stopped by hand to add the slower flavors for new cells (60 new SLVT cells),,,,,,,
+032-eco-attempt-1,2026-12-23,working tree before cb8a261,signoff of signoff/dcmb_eco.toml stopped after power and ir ERROR (new cells and nets with equal names),,,,,,,
+032-eco-attempt-2,2026-12-23,working tree before cb8a261,signoff of signoff/dcmb_eco.toml stopped after frozen FAIL (6 old cells moved one site),,,,,,,
+032-eco-attempt-3,2026-12-23,cb8a261,signoff of signoff/dcmb_eco.toml stopped after parasitics FAIL (39 nets of the new flops open to the extractor),,,,,,,
