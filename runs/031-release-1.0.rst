@@ -1,7 +1,7 @@
 031: release sign-off of release 1.0 at commit 1b9632d
 ======================================================
 
-Release 1.0 is commit 1b9632d (tag ``v1.0``). Since run 030's commit
+Release 1.0 is commit 1b9632d. Since run 030's commit
 78e807e, it adopts the locked limits as fixed at RTL freeze (75,000
 planned cells, which the size check reads with its 1.5 times ceiling of
 112,500, and a goal of at most 75,514 um2 of die), which leaves

@@ -1,7 +1,7 @@
 033: release sign-off of releases 1.0 and 1.1 at commit 6e3aae3
 ================================================================
 
-Release 1.1 is commit 6e3aae3 (tag ``v1.1``). ``make signoff`` now
+Release 1.1 is commit 6e3aae3. ``make signoff`` now
 rebuilds release 1.0 and release 1.1's ECO from an empty build folder and
 signs off both. ``make signoff THREADS=8 SIGNOFF_CORES=5
 SIGNOFF_FLAGS=--release`` ran on a fresh clone of the commit and took 90

@@ -14,8 +14,8 @@ Run 024 lifted the south weight row 0.54 um off the core's south edge, which lea
 
 Runs 025 and 027 to 030 are release runs on fresh clones. Each passed the release bars with every recorded figure equal to run 026's, and the recovered DEF and netlist of runs 028 to 030 are byte-identical to run 027's.
 
-Run 031 is the release run of release 1.0 (commit 1b9632d, tag ``v1.0``), again with every recorded figure equal to run 026's and the recovered DEF and netlist byte-identical to run 027's.
+Run 031 is the release run of release 1.0 (commit 1b9632d), again with every recorded figure equal to run 026's and the recovered DEF and netlist byte-identical to run 027's.
 
 Run 032 brought up release 1.1, the SATURATED register as a functional ECO on release 1.0's recovered layout, and signed it off with its own configuration.
 
-Run 033 is the release run of releases 1.0 and 1.1 together (commit 6e3aae3, tag ``v1.1``).
+Run 033 is the release run of releases 1.0 and 1.1 together (commit 6e3aae3).
