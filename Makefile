@@ -280,3 +280,4 @@ include checks/checks.mk
 include tb/benches.mk
 include eco/saturated.mk
 include tools/equivalence.mk
+include eco/dcmb8.mk

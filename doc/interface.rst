@@ -232,3 +232,25 @@ Requests that meet
      - Held until the ready signal rises (within 8 ``axi_clk`` cycles after both resets are released and no command is outstanding), then carried out normally.
    * - A beat in the first ``clk`` cycle after ``rst_n`` rises
      - Held until ``fft_ready`` rises (within 8 cycles), then taken normally.
+
+The eight-channel derivative ``dcmb8``
+--------------------------------------
+
+``dcmb8`` has exactly the ports, clocks, resets, modes and register map of ``dcmb`` with release 1.1's SATURATED, so the chip sees the same interface. It serves channels 0 to 7 on one lane. Only these points differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``dcmb8``
+   * - FFT port
+     - Sustains one carrier every 32 cycles in the stated order, 42.67 M carriers/s. A carrier that starts a new run waits 31 cycles for its bank when the previous run has to drain and be written back first, and then starts at the next slot boundary, so carrier-interleaved traffic leaves at two carriers every 160 cycles. The buffers hold 16 carriers. With ``dm_ready`` held low from an empty block, ``fft_ready`` stays low for good once 22 whole carriers and two beats of the next have been taken (specification, the eight-channel derivative).
+   * - Carriers of channels 8 to 15
+     - Accepted at the port's rate, discarded and counted in DISCARDED, as for a disabled channel
+   * - CHAN_CFG[c], 0x100 + 4c
+     - Channels 0 to 7 as for ``dcmb``. For c = 8 to 15 the register reads 0 and a write is answered OKAY and ignored, so these channels can never be enabled.
+   * - IDLE (0x008), SATURATED (0x018)
+     - Bits 7:0 as for ``dcmb``. Bits 15:8 read 0, so IDLE reads 0x000000FF after a core reset. A channel's IDLE bit rises about 71 ``clk`` cycles after its last carrier has been delivered.
+   * - WCMD (0x02C)
+     - A command whose WADDR names a channel from 8 to 15 completes with SLVERR and changes nothing, WDATA included. An initialization writes 96 words, and its WCMD write is answered about 110 ``clk`` cycles after its address is taken. WCMD with code 0 completes with OKAY, as for every channel.

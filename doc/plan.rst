@@ -357,6 +357,73 @@ Budgets
 
 At the slow corner (SS, 0.63 V, 100 C) a 732 ps cycle leaves about 530 ps of logic after 22 ps of uncertainty, about 100 ps of clock-to-output, 40 ps of setup and the 5% derates. An RVT gate level costs about 38 ps there, LVT 30 ps and SLVT 25 ps, so a one-cycle stage holds about 14 RVT levels. The FFT inputs have 732 - 476 = 256 ps from the pin to a capture register, so only a buffer may sit between them, and ``fft_ready`` leaves a register at the west edge. The demapper port leaves 402 ps and the AXI port 879 ps of ``axi_clk``. Synthesis uses RVT, LVT and SLVT. The product mix (SLVT at most 32% and RVT at least 35% of standard cells, taps, fill and decap excluded) is reached by a Vt-swap ECO on the signed-off database, so long stages are split in the RTL rather than left to SLVT.
 
+The eight-channel derivative ``dcmb8``
+--------------------------------------
+
+``dcmb8`` is the combiner for a headend that serves up to eight channels. Its top module ``dcmb8`` has the ports of ``dcmb`` and instantiates it with ``LANES`` = 1, and it carries release 1.1's function (Clamp flags). Everything in this document holds for it except what this section states. It is built from release 1.1's patched copy of the project with a patch of its own (eco/dcmb8.patch), which make applies to a further copy, so release 1.0's RTL and release 1.1's patch stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``dcmb``
+     - ``dcmb8``
+   * - Lanes, branches a lane
+     - 2, 16
+     - 1, 32
+   * - Slot, loop latency L (window)
+     - 16 cycles, 30 (17 to 31)
+     - 32 cycles, 46 (33 to 63)
+   * - Channels served
+     - 0 to 15
+     - 0 to 7
+   * - Input buffer
+     - 32 carriers
+     - 16 carriers
+   * - Throughput in the stated order
+     - 85.33 M carriers/s
+     - 42.67 M carriers/s
+   * - Need of the served channels
+     - 79.25 M carriers/s
+     - 8 x 5,617 / 1,134 us = 39.63 M carriers/s
+   * - Buffer and weight macros
+     - 4 ``fakeregfile_128x64``, 12 ``fakeram7_256x256``
+     - 2 ``fakeregfile_128x64``, 6 ``fakeram7_256x256``
+   * - Channel initialization
+     - 48 ``clk`` cycles
+     - 96 ``clk`` cycles
+   * - Bank wait of a new run behind a write-back
+     - about 25 cycles
+     - 31 cycles
+   * - Planned cells
+     - 75,000
+     - 48,000
+
+Unserved channels
+~~~~~~~~~~~~~~~~~
+
+Channels 8 to 15 are not served, and no register, flop or macro word exists for them. Their CHAN_CFG reads 0 and ignores writes, so they can never be enabled. A carrier tagged with one of them is accepted at the port's rate, discarded and counted in DISCARDED as a carrier of a disabled channel is. A host weight command (read, write or initialization) whose WADDR names one of them completes with SLVERR and changes nothing, WDATA included. Bits 15:8 of SATURATED and of IDLE read 0, so IDLE reads 0x000000FF after a core reset.
+
+Input buffer and ``fft_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one lane every beat of a carrier goes to the same pair of buffer macros, so a carrier takes eight of the 128 words of each and the buffer holds 16 carriers (16 x ``LANES`` in general, the slot count that the RTL follows). The input stage keeps ``fft_ready`` high while at most 14 carriers are complete in the buffer, counting a carrier from the third cycle after its eighth beat until the loop releases its slot. So ``fft_ready`` falls in the third cycle after the eighth beat of the 15th resident carrier, the beats already under way go into the 16th slot, and no beat is ever written into the slot of a resident carrier. With ``dm_ready`` held low from an empty block, the output path takes nine carriers (the eight FIFO entries and the port register). Seven of them have left the buffer and two stay in the held loop, so ``fft_ready`` stays low for good once 22 whole carriers and two beats of the 23rd have been taken, with 15 carriers and the partial one in the buffer.
+
+Host and group timing
+~~~~~~~~~~~~~~~~~~~~~
+
+A group's four weight words share two macros in the one-lane map (Weight map, above), so every load, write-back and initialization step takes two macro cycles where ``dcmb`` takes one. A channel initialization writes the channel's 96 words, two for each of the 48 groups, one a cycle, so the store's job takes 98 cycles for every channel, also where a channel's addresses straddle two macro rows. The write to WCMD is answered about 110 ``clk`` cycles after its address is taken at the port, the crossing included. A channel's IDLE bit rises about 71 cycles after its last carrier has been delivered, because its run drains and is written back first, so a read of IDLE must wait that long after the last output. When a new run's bank still holds a run that has to drain and be written back, the bank is loaded 31 cycles after that run has drained, if the store has no other job under way (2 cycles to choose the write-back, 13 for it, 3 to choose the load, 12 for the load and one for the loaded flag). A host command or another load under way adds its remaining cycles. The drain is decided at a slot boundary and the load lands one cycle after the next one, so the waiting carrier starts at the second slot boundary after the drain. In carrier-interleaved order every carrier is a run of one, and runs start 32 and 128 cycles apart in turn, so two carriers leave every 160 cycles (17.07 M carriers/s).
+
+Physical plan of ``dcmb8``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizes. The weight macros are 84 um tall, so ``dcmb``'s two rows (168 um) do not fit the height of a 1.6:1 core near 63%, which for 17,320 um2 of macros (6 x 33.25 x 84 + 2 x 8.36 x 33.6) and about 7,300 um2 of cells is about 250 x 156 um. The six weight macros therefore form one row of three facing pairs with ``dcmb``'s 18 um pin channels and 2.16 um between pairs, 3 x (2 x 33.25 + 18) + 2 x 2.16 = 257.82 um. The core is the smallest 1.6:1 rectangle, long side east-west, whose width holds that row and whose starting utilization is at most 63%. Its width is the row's rounded up to the 0.054 um site, 257.85 um (4,775 sites), and its height that width over 1.6 rounded up to the 0.27 um row, 161.19 um (597 rows), so the core is 41,562.8 um2. With the margin of 2.16 um the die is 262.17 x 165.51 um, 43,391.8 um2. The synthesized netlist of the ``dcmb8`` RTL has 45,892 cells with 7,260.5 um2 of cell area, so the starting utilization is 59.1%. A 1.6:1 core at 63% would be 249.9 um wide and could not hold the row. The outline is fixed here, before the first placement, and the floorplan prints the figure derived from the current netlist beside it.
+
+Floorplan. The row lies along the north edge, column 0's macros in the three western places and column 1's in the three eastern (MY west and R0 east in each pair), and the band of about 76 um south of it holds the logic. The lane and its two buffer macros sit in the west of the band beside the FFT pins, the slicer beside the lane, the weight store's control and load path under the row, and the output formatter against the east edge. ``fft_*`` are on the west edge and ``dm_*`` on the east edge, both below the row, and ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge. The floorplan script finds the weight macros by query and chooses one row or two from the number of store rows that it finds.
+
+Power, clock and test are as for ``dcmb`` on the new outline: the same grid, with 6 x 3.0 + 2 x 1.5 = 21 mW of macro estimates on top of the Liberty power, a clock gate on the lane and one on the weight store, and full scan on the same 16 scan ports with chains stitched by location, the AXI domain's flops on chain 15. The targets are ``dcmb``'s (clock, uncertainty, ports, modes, layers, IR drop, and the Vt mix after the recovery), with the throughput bar of 39.7 carriers/us on the testbench's workload and the die area above.
+
 Unit interfaces
 ---------------
 
