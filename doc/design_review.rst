@@ -99,3 +99,35 @@ The last column names the bench run (``+test=NAME``), assertion or layout run th
      - Serious
      - Only a committed (complete) carrier requests a load, ends a run or starts in the loop.
      - ``group_switch`` (incomplete carriers before whole ones), which fails on a copy of the RTL whose carriers request their load at the first beat (``make bench-selftest``)
+
+The derivative ``dcmb8`` (specification, the eight-channel derivative) had a review of its own, by a reviewer who had no part in its plan, which gave the cases D1 to D4. They were settled in the derivative's plan before its patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan gave the one-lane buffer 32 carriers. With one lane a carrier is eight beats of one buffer, so its 128 words hold 16, and with credit counted to 32 the 17th resident carrier would overwrite a carrier not yet combined.
+     - Serious
+     - The derivative's buffer holds 16 carriers (16 x ``LANES``, as the RTL sizes its slots), and ``fft_ready`` falls once 15 are complete, with the 16th slot taking the carrier under way.
+     - dcmb8's ``backpressure`` (``dm_ready`` low from an empty block, ``full 22``, then every carrier against the model) and the bench's buffer check in every case (never more than 16 resident, 15 complete at every fall of ``fft_ready``), which fail on a copy whose ``fft_ready`` stays high down to one free slot (dcmb8's ``make bench-selftest``, copy ``credit``)
+   * - D2
+     - SATURATED exists only in release 1.1's patch, so a ``dcmb8`` top over the main RTL answers 0x018 with SLVERR, and editing the main RTL would change release 1.0 or break release 1.1's patch.
+     - Serious
+     - ``dcmb8`` is built from release 1.1's patched copy with a patch of its own (eco/dcmb8.patch) in a further copy. The main RTL and release 1.1's patch are not edited, and make compares releases 1.0 and 1.1 with their recorded checksums.
+     - dcmb8's ``saturated`` (a clamped channel 3 carrier reads SATURATED = 0x00000008); the release run's byte comparison of releases 1.0 and 1.1 (``make release-compare``, and its self-test with one changed file)
+   * - D3
+     - The released floorplan script draws two macro rows. With ``dcmb8``'s core it gives a band of -7.35 um, an inverted east pin range and output region, and both buffer macros inside weight slot 0.
+     - Minor
+     - The script chooses one row or two from the weight rows that its query finds, with per-level settings, the pin ranges and regions below the row, and the buffer macros in the band. ``dcmb``'s DEF stays byte-identical.
+     - dcmb8's floorplan check and placement picture in CI (``make dcmb8-check``, ``make dcmb8-picture``); the release run's byte comparison for ``dcmb``
+   * - D4
+     - The interface's timing figures were ``dcmb``'s. A group's four words share two macros in the one-lane map, so initialization and a new run's bank wait take longer.
+     - Minor
+     - Both figures are derived again for the one-lane map: 96 words and an answer about 110 cycles after the WCMD address, and a bank loaded 31 cycles after the previous run drains.
+     - dcmb8's ``host_access`` (``took 104 116`` after initializations of channels 0, 5 and 7) and ``interleaved`` (``paced 76 84`` over carrier-interleaved runs), and dcmb8's unit bench (``dcmb8_unit_tb``), which fails on copies with one cycle more of initialization or load
