@@ -408,7 +408,7 @@ Channels 8 to 15 are not served, and no register, flop or macro word exists for 
 Input buffer and ``fft_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With one lane every beat of a carrier goes to the same pair of buffer macros, so a carrier takes eight of the 128 words of each and the buffer holds 16 carriers (16 x ``LANES`` in general, the slot count that the RTL follows). The input stage keeps ``fft_ready`` high while at most 14 carriers are complete in the buffer, counting a carrier from the third cycle after its eighth beat until the loop releases its slot. So ``fft_ready`` falls in the third cycle after the eighth beat of the 15th resident carrier, the beats already under way go into the 16th slot, and no beat is ever written into the slot of a resident carrier. With ``dm_ready`` held low from an empty block, the output path takes nine carriers (the eight FIFO entries and the port register). Seven of them have left the buffer and two stay in the held loop, so ``fft_ready`` stays low for good once 22 whole carriers and two beats of the 23rd have been taken, with 15 carriers and the partial one in the buffer.
+With one lane every beat of a carrier goes to the same pair of buffer macros, so a carrier takes eight of the 128 words of each and the buffer holds 16 carriers (16 x ``LANES`` in general, the slot count that the RTL follows). The input stage keeps ``fft_ready`` high while at most 14 carriers are complete in the buffer, counting a carrier from the third cycle after its eighth beat until the loop releases its slot. So ``fft_ready`` falls in the third cycle after the eighth beat of the 15th resident carrier, the beats already under way go into the 16th slot, and no beat is ever written into the slot of a resident carrier. With ``dm_ready`` held low from an empty block, the output path takes nine carriers (the eight FIFO entries and the port register). Seven of them have left the buffer and two stay in the held loop, so ``fft_ready`` stays low for good once 22 whole carriers and two beats of the 23rd have been taken, with 15 carriers and the partial one in the buffer. The loop releases a carrier's slot in cycle 69 of the carrier, counted in advancing cycles as in the loop table, which is the cycle after the last buffer read of its samples, and the input stage stops counting the carrier two cycles later, so ``fft_ready`` rises in cycle 71 where the buffer was full. A loop held for room in the output FIFO advances again in the third cycle after the demapper transfer that frees an entry, and with the two carriers of the held loop above, that cycle is cycle 62 of the older one. So when ``dm_ready`` is raised after the port has stopped as above, ``fft_ready`` rises in the 12th cycle after the first transfer at the demapper port.
 
 Host and group timing
 ~~~~~~~~~~~~~~~~~~~~~
