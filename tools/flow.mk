@@ -8,6 +8,6 @@ export ROUTABILITY_HOOK = tools/routability.tcl
 # overflow of the route stage's global routes, from the layout tool's log
 ROUTE_OVERFLOW = python3 tools/route_overflow.py
 
-# synthesis: script, output folder, LANES, threads, SDC, RTL files
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(THREADS) $(3) $(4)
+# synthesis of the level $(TOP): script, output folder, top, LANES, threads, SDC, RTL files
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(TOP) $(2) $(THREADS) $(3) $(4)
 GDS_MERGE = klayout -zz -r

@@ -1,7 +1,7 @@
-# Synthesis of dcmb: gatesyn tools/synth.tcl OUT_DIR LANES THREADS SDC FILE...
+# Synthesis of a level: gatesyn tools/synth.tcl OUT_DIR TOP LANES THREADS SDC FILE...
 
-lassign $argv out_dir lanes threads sdc_file
-set rtl_files [lrange $argv 4 end]
+lassign $argv out_dir top lanes threads sdc_file
+set rtl_files [lrange $argv 5 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
@@ -30,7 +30,12 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 
 # Sources
-read_rtl -top dcmb -parameter LANES=$lanes -ignore_assertions $rtl_files
+# A derivative's top sets LANES on dcmb itself, so only dcmb takes it here.
+set parameters {}
+if {$top eq "dcmb"} {
+  set parameters [list -parameter LANES=$lanes]
+}
+read_rtl -top $top {*}$parameters -ignore_assertions $rtl_files
 
 # Registers stay as written, so that sign-off can pair them with the RTL
 set_register_policy keep
