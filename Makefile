@@ -2,10 +2,11 @@
 # and is redone when the content of its inputs changes.
 
 BUILD ?= build/flow
+TOP ?= dcmb
 LANES ?= 2
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-export FLOW_HOME THREADS
+export FLOW_HOME THREADS TOP
 
 include tools/flow.mk
 
@@ -21,7 +22,9 @@ endef
 FUNC_SDC := constraints/dcmb_func.sdc
 FLOW_SDC := constraints/dcmb_flow.sdc
 SDC_FILES := $(FUNC_SDC) $(FLOW_SDC) constraints/dcmb_shift.sdc constraints/dcmb_ports.sdc
-SETTINGS := flow/settings.tcl flow/libraries.tcl
+# A level other than dcmb adds its own settings on top of dcmb's
+LEVEL_SETTINGS := $(if $(filter-out dcmb,$(TOP)),flow/settings_$(TOP).tcl)
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(LEVEL_SETTINGS)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef \
@@ -40,7 +43,7 @@ endef
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(RTL) tools/synth.tcl $(SDC_FILES),LANES=$(LANES))
+	$(call hash_inputs,$(RTL) tools/synth.tcl $(SDC_FILES),TOP=$(TOP) LANES=$(LANES))
 
 $(BUILD)/synth/dcmb.v: $(BUILD)/synth/inputs.sha
 	$(call synthesize,$(@D),$(LANES),$(FUNC_SDC),$(RTL)) > $(@D)/log.txt 2>&1
@@ -93,7 +96,7 @@ $(BUILD)/cts/dcmb.odb: $(BUILD)/cts/inputs.sha
 # The stage's check keeps its own mark, so that a failed check fails again
 # on the next call and stops the stages behind it.
 $(BUILD)/cts/checked: $(BUILD)/cts/dcmb.odb signoff/pending
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt
+	python3 flow/check_stage.py --name $(TOP) $(@D)/reports --log $(@D)/log.txt
 	touch $@
 
 cts: $(BUILD)/cts/checked
@@ -112,7 +115,7 @@ $(BUILD)/route/dcmb.odb: $(BUILD)/route/inputs.sha
 
 $(BUILD)/route/checked: $(BUILD)/route/dcmb.odb signoff/pending
 	$(ROUTE_OVERFLOW) $(@D)/log.txt > $(@D)/reports/overflow.txt
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed --global-route
+	python3 flow/check_stage.py --name $(TOP) $(@D)/reports --log $(@D)/log.txt --routed --global-route
 	touch $@
 
 route: $(BUILD)/route/checked
@@ -126,7 +129,7 @@ $(BUILD)/finish/dcmb.odb: $(BUILD)/finish/inputs.sha
 	  SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/finish.tcl > $(@D)/log.txt 2>&1
 
 $(BUILD)/finish/checked: $(BUILD)/finish/dcmb.odb signoff/pending
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/log.txt --routed
+	python3 flow/check_stage.py --name $(TOP) $(@D)/reports --log $(@D)/log.txt --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
 
@@ -137,7 +140,7 @@ finish: $(BUILD)/finish/checked
 # slack reports use the flow's own extraction, or sign-off's FF parasitics
 # of this same layout when given as ECO_PARASITICS=FILE; a default taken
 # from build/signoff could belong to another layout.
-ECO_PINS := flow/eco_hold_pins.txt
+ECO_PINS := $(if $(filter-out dcmb,$(TOP)),flow/eco_hold_pins_$(TOP).txt,flow/eco_hold_pins.txt)
 ECO_PARASITICS ?=
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/finish/checked FORCE
@@ -150,7 +153,7 @@ $(BUILD)/eco/dcmb.odb: $(BUILD)/eco/inputs.sha
 	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
 
 $(BUILD)/eco/checked: $(BUILD)/eco/dcmb.odb signoff/pending
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
+	python3 flow/check_stage.py --name $(TOP) $(@D)/reports --log $(@D)/reports.log --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
 
@@ -171,7 +174,7 @@ $(BUILD)/recover/dcmb.odb: $(BUILD)/recover/inputs.sha
 	STEP=reports IN=$@ SDC=$(FLOW_SDC) REPORTS=$(@D)/reports $(LAYOUT) flow/eco.tcl > $(@D)/reports.log 2>&1
 
 $(BUILD)/recover/checked: $(BUILD)/recover/dcmb.odb signoff/pending
-	python3 flow/check_stage.py $(@D)/reports --log $(@D)/reports.log --routed
+	python3 flow/check_stage.py --name $(TOP) $(@D)/reports --log $(@D)/reports.log --routed
 	$(GDS_MERGE) flow/gds.py -rd routed=$(@D)/dcmb.def -rd out=$(@D)/dcmb.gds > $(@D)/gds.log 2>&1
 	touch $@
 
@@ -212,10 +215,11 @@ handoff: $(BUILD)/recover/checked $(BUILD)/eco_saturated/checked
 
 # Checks of the placed design
 check: $(BUILD)/place/dcmb.odb
-	python3 flow/check_floorplan.py $(BUILD)/place/dcmb.def flow/settings.tcl $(LEFS)
+	python3 flow/check_floorplan.py $(BUILD)/place/dcmb.def flow/settings.tcl $(LEVEL_SETTINGS) $(LEFS)
 
+EARLY_OUT ?= build/signoff_early
 early: $(BUILD)/place/dcmb.odb
-	$(SIGNOFF) run signoff/dcmb.toml --early $(BUILD)/place/dcmb.def --out build/signoff_early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/place/dcmb.def --out $(EARLY_OUT)
 
 # Placement picture of a stage under work. It is drawn fine enough to show
 # every cell, then cut to 16 colours (pngquant, from Debian) to stay small.
@@ -275,6 +279,23 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# The dcmb8 level, the one-lane derivative: every stage and check above runs
+# for it as dcmb8-STAGE (dcmb8-place, dcmb8-route, dcmb8-recover, dcmb8-check,
+# dcmb8-picture, dcmb8-early and so on) in its own build folder, with its own
+# settings and its RTL files from its design file. Its checks write to their
+# own folder, and its functional timing reads the parasitics of its own
+# sign-off run.
+DCMB8_BUILD ?= build/flow8
+DCMB8_CHECKS ?= build/checks8
+DCMB8_PARASITICS ?= build/signoff8/parasitics
+DCMB8_DESIGN ?= build/dcmb8/design.json
+DCMB8_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DCMB8_DESIGN))
+
+dcmb8-%: FORCE
+	@test -n "$(strip $(DCMB8_RTL))" || { echo "dcmb8: no RTL files in $(DCMB8_DESIGN)"; exit 1; }
+	$(MAKE) --no-print-directory $* TOP=dcmb8 LANES=1 BUILD=$(DCMB8_BUILD) RTL="$(DCMB8_RTL)" \
+	  CHECKS=$(DCMB8_CHECKS) FUNCTIONAL_SPEF=$(DCMB8_PARASITICS) EARLY_OUT=build/signoff8_early
 
 include checks/checks.mk
 include tb/benches.mk

@@ -21,12 +21,14 @@ def check(condition, message):
         failures.append(message)
 
 
-def read_settings(path):
+def read_settings(paths):
+    # A level's own settings come after dcmb's and override them
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -114,8 +116,10 @@ def layer_number(layer):
 
 
 def main():
-    def_path, settings_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
-    settings = read_settings(settings_path)
+    def_path = sys.argv[1]
+    settings_paths = [path for path in sys.argv[2:] if path.endswith(".tcl")]
+    lef_paths = [path for path in sys.argv[2:] if not path.endswith(".tcl")]
+    settings = read_settings(settings_paths)
     masters = read_lefs(lef_paths)
     design = read_def(def_path)
     dbu = design["dbu"]
@@ -145,7 +149,8 @@ def main():
             used += width * height
             macros[name] = component
     utilization = used / (core_width * core_height)
-    check(0.63 <= utilization <= 0.75, f"placed utilization {utilization:.3f} (between the starting 0.63 and 0.75)")
+    low, high = (float(value) for value in settings["placed_utilization_range"].split())
+    check(low <= utilization <= high, f"placed utilization {utilization:.3f} (between {low} and {high})")
 
     # Macros: orientation, grid, keep-outs
     halo = float(settings["macro_halo"]) * dbu
@@ -163,16 +168,31 @@ def main():
     check(not turned, f"macros at R0 or MY only ({len(turned)} not: {turned[:3]})")
     check(not off_grid, f"macros on the site grid ({len(off_grid)} off: {off_grid[:3]})")
     weights = {name: box for name, box in boxes.items() if macros[name]["master"] == settings["weight_master"]}
-    check(len(weights) == 12 and len(boxes) == 16, f"{len(weights)} weight macros of 12, {len(boxes)} macros of 16")
+    weight_count = int(settings["weight_macro_count"])
+    macro_count = weight_count + int(settings["buffer_macro_count"])
+    check(len(weights) == weight_count and len(boxes) == macro_count,
+          f"{len(weights)} weight macros of {weight_count}, {len(boxes)} macros of {macro_count}")
     north = sorted((box for box in weights.values() if box[3] >= core_y1 - row_height), key=lambda box: box[0])
     lift = float(settings["south_row_lift"]) * dbu
     south = sorted((box for box in weights.values() if core_y0 + lift <= box[1] <= core_y0 + lift + row_height), key=lambda box: box[0])
-    check(len(north) == 6 and len(south) == 6, f"weight rows on the north edge ({len(north)}) and {settings['south_row_lift']} um above the south edge ({len(south)})")
-    for edge, row in (("north", north), ("south", south)):
+    # Six weight macros make a row, the first along the north edge and a
+    # second along the south edge
+    rows = [("north", north)]
+    if weight_count > 6:
+        check(len(north) == 6 and len(south) == 6, f"weight rows on the north edge ({len(north)}) and {settings['south_row_lift']} um above the south edge ({len(south)})")
+        rows.append(("south", south))
+    else:
+        check(len(north) == 6 and len(north) == len(weights), f"one weight row on the north edge ({len(north)} of {len(weights)})")
+    for edge, row in rows:
         orients = [macros[name]["place"][2] for box in row for name in weights if weights[name] == box]
         check(orients == ["FN", "N"] * 3, f"{edge} row in facing pairs, MY then R0: {' '.join(orients)}")
         channels = [(row[2 * pair + 1][0] - row[2 * pair][2]) / dbu for pair in range(len(row) // 2)]
         check(all(12.0 <= channel <= 18.0 for channel in channels), f"{edge} pin channels {channels} um (about 14)")
+
+    overlaps = [(first, second) for index, first in enumerate(sorted(boxes)) for second in sorted(boxes)[index + 1:]
+                if boxes[first][0] < boxes[second][2] and boxes[second][0] < boxes[first][2]
+                and boxes[first][1] < boxes[second][3] and boxes[second][1] < boxes[first][3]]
+    check(not overlaps, f"no macro overlaps another ({len(overlaps)} pairs: {overlaps[:2]})")
 
     intruders = []
     for name, component in components.items():
@@ -190,22 +210,24 @@ def main():
     # Pins
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     south_end = min(box[0] for box in south) if south else die_x1
+    # With one row the side pins stand below it, beside the band
+    side_top = min(box[1] for box in north) if north and len(rows) == 1 else die_y1
     misplaced = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
         x, y = pin["place"]
         if name.startswith(WEST_PORTS):
-            good = x <= die_x0 + dbu
+            good = x <= die_x0 + dbu and y < side_top
         elif name.startswith(EAST_PORTS):
-            good = x >= die_x1 - dbu
+            good = x >= die_x1 - dbu and y < side_top
         elif name.startswith(SOUTH_PORTS):
             good = y <= die_y0 + dbu and x < south_end
         else:
             good = False
         if not good:
             misplaced.append(name)
-    check(not misplaced, f"pins on their edges: fft_ west, dm_ east, AXI, test, clocks and resets south of x = {south_end / dbu} ({len(misplaced)} off: {misplaced[:3]})")
+    check(not misplaced, f"pins on their edges: fft_ west and dm_ east below y = {side_top / dbu}, AXI, test, clocks and resets south of x = {south_end / dbu} ({len(misplaced)} off: {misplaced[:3]})")
 
     # Layers
     signal_layers = settings["signal_layers"].split("-") + settings["clock_layers"].split("-")

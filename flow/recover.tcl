@@ -225,13 +225,24 @@ close $log
 # or hold lies under its limit, the worst path gives back the swaps of its
 # cells and of the other loads on its nets.
 set limit [expr {min($setup_before, $floor)}]
-proc path_neighbours {delay} {
+# With side set, the drivers of the path cells' other inputs count too,
+# since a slower edge there can set a path cell's output slew.
+proc path_neighbours {delay {side 0}} {
   set names {}
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     lappend names [[$iterm getInst] getName]
+    if {$side} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver ne "NULL" && $driver ne ""} {
+          lappend names [[$driver getInst] getName]
+        }
+      }
+    }
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     foreach load [$net getITerms] {
@@ -241,7 +252,7 @@ proc path_neighbours {delay} {
   return [lsort -unique $names]
 }
 # Rounds of give-back until both limits hold
-proc give_back {setup_limit hold_limit reading} {
+proc give_back {setup_limit hold_limit reading {side 0}} {
   global block swapped_from taken_back swapped kept log
   for {set round 0} {$round < 100} {incr round} {
     set setup_now [worst_setup]
@@ -249,7 +260,7 @@ proc give_back {setup_limit hold_limit reading} {
     if {$setup_now >= $setup_limit - 0.05 && $hold_now >= $hold_limit - 0.05} break
     set delay [expr {$setup_now < $setup_limit - 0.05 ? "max" : "min"}]
     set given 0
-    foreach name [path_neighbours $delay] {
+    foreach name [path_neighbours $delay $side] {
       if {![dict exists $swapped_from $name]} continue
       set inst [$block findInst $name]
       set old [dict get $swapped_from $name]
@@ -284,6 +295,26 @@ puts [format "recover: functional reading: %d candidates kept under the floor, %
 set given_before $taken_back
 set rounds [give_back $limit $hold_before flow]
 puts "recover: [expr {$taken_back - $given_before}] more swaps taken back in the flow's reading in $rounds rounds"
+
+# Give-back round the side inputs
+# A path whose own cells and loads kept their flavor can still lose slack
+# through a swapped driver of a side input, whose slower edge sets a path
+# cell's output slew. While either reading lies under its limit, the worst
+# path gives back those drivers too.
+for {set pass 1} {$pass <= 10} {incr pass} {
+  functional_reading 1
+  set functional_now [worst_setup]
+  functional_reading 0
+  if {$functional_now >= $functional_limit - 0.05 && [worst_setup] >= $limit - 0.05 && [worst_hold] >= $hold_before - 0.05} break
+  set given_before $taken_back
+  functional_reading 1
+  give_back $functional_limit -1e6 functional 1
+  functional_reading 0
+  give_back $limit $hold_before flow 1
+  puts [format "recover: side inputs, pass %d: functional setup %.2f ps, %d swaps taken back" \
+          $pass $functional_now [expr {$taken_back - $given_before}]]
+  if {$taken_back == $given_before} break
+}
 close $log
 functional_reading 1
 set functional_after [worst_setup]

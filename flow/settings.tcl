@@ -1,5 +1,11 @@
 # Flow settings by stage, lengths in um
 
+# Level, dcmb unless make names another top
+set top dcmb
+if {[info exists ::env(TOP)]} {
+  set top $::env(TOP)
+}
+
 # Kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -25,6 +31,8 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set weight_master fakeram7_256x256
 set buffer_master fakeregfile_128x64
+set weight_macro_count 12
+set buffer_macro_count 4
 
 # Floorplan
 set utilization 0.63
@@ -34,6 +42,7 @@ set core_margin 2.16
 # macros at 63% and 1.6:1)
 set core_width 341.82
 set core_height 213.84
+set placed_utilization_range {0.63 0.75}
 set pin_channel 18.0
 # The backs of neighbouring pairs stand twice the halo apart, so no row
 # too short for a tap is left between them.
@@ -109,6 +118,8 @@ set macro_leaf_buffers(shared) BUFx24_ASAP7_75t_L
 set port_buffer_cell BUFx6f_ASAP7_75t_L
 
 # Routing, times in ps and s
+set route_pin_layers M2-M4
+set route_upper_layers M5-M7
 set route_pin_layer_adjustment 0.15
 set route_upper_layer_adjustment 0.05
 set pin_via_keepout 0.2
@@ -130,4 +141,9 @@ foreach flavor {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
+}
+
+# Another level overrides what differs for it
+if {$top ne "dcmb"} {
+  source flow/settings_$top.tcl
 }

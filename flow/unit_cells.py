@@ -21,9 +21,11 @@ def lef_areas(paths):
 
 def unit_of(instance):
     # The unit is the path down to the first instance named u_*, so that
-    # generate scopes such as g_lane[1] stay with their lane.
+    # generate scopes such as g_lane[1] stay with their lane. A derivative's
+    # top holds all of dcmb in u_dcmb, so its units are counted below that.
     parts = instance.split(".")
-    for depth, part in enumerate(parts[:-1]):
+    start = 1 if parts[0] == "u_dcmb" and len(parts) > 2 else 0
+    for depth, part in enumerate(parts[start:-1], start):
         if part.startswith("u_"):
             return ".".join(parts[: depth + 1])
     return "(top)"

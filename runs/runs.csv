@@ -80,3 +80,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 032-eco-attempt-1,2026-12-23,working tree before cb8a261,signoff of signoff/dcmb_eco.toml stopped after power and ir ERROR (new cells and nets with equal names),,,,,,,
 032-eco-attempt-2,2026-12-23,working tree before cb8a261,signoff of signoff/dcmb_eco.toml stopped after frozen FAIL (6 old cells moved one site),,,,,,,
 032-eco-attempt-3,2026-12-23,cb8a261,signoff of signoff/dcmb_eco.toml stopped after parasitics FAIL (39 nets of the new flops open to the extractor),,,,,,,
+034-dcmb8-place,2026-12-23,working tree on 91d363f,place of dcmb8 (first one-lane RTL; 46313 synthesized cells),18.8,0.0,,,,,51223
+035-dcmb8-route,2026-12-23,working tree on 91d363f,route of dcmb8 stopped at global route (2 tracks over under the middle pin channel),31.8,,,2,,,
+036-dcmb8-route,2026-12-23,working tree on 91d363f,route and finish of dcmb8 (final one-lane RTL; 45892 synthesized cells; M4 reserve 5%; flow extraction),24.8,0.0,10.7,0,0,26790,57772
+037-dcmb8-recover,2026-12-23,working tree on 91d363f,hold ECO (15 buffers) and leakage recovery of dcmb8; figures from signoff --only timing and layout (power and IR drop did not run on the old cases),33.3,0.0,10.7,0,0,26791,57787
+038-dcmb8-recover,2026-12-23,working tree on 91d363f,hold ECO (17 buffers) and leakage recovery of dcmb8; figures from signoff --only timing and layout (SIGNOFF PARTIAL; 14 passed),33.3,0.0,10.7,0,0,26791,57789

@@ -1,4 +1,4 @@
-include = ["signoff/dcmb.limits.toml", "signoff/dcmb_block.toml"]
+include = ["signoff/dcmb.limits.toml", "signoff/dcmb_block.toml", "signoff/dcmb_feeds.toml"]
 design = "design.json"
 
 # The flow's build folder and the stage whose layout is judged; another

@@ -1,4 +1,4 @@
-include = ["signoff/dcmb.limits.toml", "signoff/dcmb_block.toml"]
+include = ["signoff/dcmb.limits.toml", "signoff/dcmb_block.toml", "signoff/dcmb_feeds.toml"]
 name = "dcmb_eco"
 
 # Release 1.1: the patched copy of the design (make eco-copy) and the ECO
