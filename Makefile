@@ -193,8 +193,8 @@ define write_views
 	  IN=$(1)/dcmb.odb SPEF=$(1)/dcmb.spef SDC=$(2)/dcmb_views.sdc CORNER=$$corner \
 	    OUT=$(2) $(LAYOUT) flow/views.tcl > $(2)/$$corner.log 2>&1 || exit 1; \
 	done
-	python3 checks/views.py $(2)/dcmb_slow.lib $(2)/dcmb_fast.lib > $(2)/views.txt; status=$$?; cat $(2)/views.txt; exit $$status
-	cp $(1)/dcmb.gds $(1)/dcmb.v $(1)/dcmb.spef $(2)/
+	python3 checks/views.py $(2)/$(TOP)_slow.lib $(2)/$(TOP)_fast.lib > $(2)/views.txt; status=$$?; cat $(2)/views.txt; exit $$status
+	for kind in gds v spef; do cp $(1)/dcmb.$$kind $(2)/$(TOP).$$kind; done
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(2)/
 	for corner in slow fast; do for mode in func shift; do \
 	  IN=$(1)/dcmb.odb SPEF=$(1)/dcmb.spef SDC=constraints/dcmb_$$mode.sdc CORNER=$$corner \
@@ -207,11 +207,17 @@ define write_views
 endef
 
 # Release 1.0's views from the recovered layout, and release 1.1's beside
-# them from the ECO's layout
+# them from the ECO's layout; dcmb8's (release 1.2) from its own recovered
+# layout, as make dcmb8-handoff
 HANDOFF := $(BUILD)/handoff
+ifeq ($(TOP),dcmb)
 handoff: $(BUILD)/recover/checked $(BUILD)/eco_saturated/checked
 	$(call write_views,$(BUILD)/recover,$(HANDOFF)/1.0,vt-mix leakage)
 	$(call write_views,$(BUILD)/eco_saturated,$(HANDOFF)/1.1,eco-vt-mix)
+else
+handoff: $(BUILD)/recover/checked
+	$(call write_views,$(BUILD)/recover,$(HANDOFF)/1.2,vt-mix leakage)
+endif
 
 # Checks of the placed design
 check: $(BUILD)/place/dcmb.odb
@@ -236,8 +242,19 @@ pictures: $(BUILD)/recover/checked
 
 # Continuous integration: sign-off's source checks, the flow as far as it
 # goes, the floorplan and scan check, the early sign-off run, and release
-# 1.1's ECO with its benches, scan shift and equivalence
+# 1.1's ECO with its benches, scan shift and equivalence, beside dcmb8's
+# checks, flow through routing and equivalence in a second make. dcmb8's
+# log is printed at the end.
+.PHONY: ci-dcmb ci-dcmb8
 ci:
+	$(MAKE) dcmb8-copy
+	@mkdir -p build
+	$(MAKE) ci-dcmb8 > build/ci_dcmb8.log 2>&1 & derivative=$$!; \
+	status=0; $(MAKE) ci-dcmb || status=1; \
+	wait $$derivative || { status=1; echo "ci: dcmb8 failed"; }; \
+	echo "ci: dcmb8 (build/ci_dcmb8.log)"; cat build/ci_dcmb8.log; exit $$status
+
+ci-dcmb:
 	$(SIGNOFF) run signoff/dcmb.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) bench
 	$(MAKE) bench-selftest
@@ -256,25 +273,47 @@ ci:
 	$(MAKE) eco-scan
 	$(MAKE) equivalence-eco
 
+ci-dcmb8:
+	$(SIGNOFF) run signoff/dcmb8.toml --only lock,design,bench,mutants,coverage --out build/signoff_dcmb8_ci
+	$(MAKE) dcmb8-bench
+	$(MAKE) dcmb8-place
+	$(MAKE) dcmb8-check
+	$(MAKE) dcmb8-picture
+	$(MAKE) dcmb8-scan
+	$(MAKE) dcmb8-early
+	$(MAKE) dcmb8-route
+	$(MAKE) dcmb8-equivalence
+
 # Sign-off: the whole flow from a clean build to GDS with the hold ECO and
-# the leakage recovery, the sign-off command in both modes on the recovered
-# layout (release 1.0), then release 1.1's ECO on that layout with its own
-# sign-off run, the project's own checks of both and the hand-off views.
-# Every part runs, and the target fails at the end if any part failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The sign-off command runs
-# on four cores, since a run on eight ran out of memory beside other jobs.
+# the leakage recovery for dcmb and, in a second make beside it, for dcmb8.
+# Then the sign-off command in both modes on dcmb's recovered layout
+# (release 1.0), release 1.1's ECO on that layout with its own sign-off
+# run, the comparison of both releases with their recorded checksums, and
+# dcmb8's sign-off run (release 1.2), each with the project's own checks
+# and the hand-off views. Every part runs, and the target fails at the end
+# if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
+# sign-off command runs on four cores, since a run on eight ran out of
+# memory beside other jobs.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
+DCMB8_CHECKS := xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest equivalence handoff
 signoff:
-	rm -rf $(BUILD) $(ECO_COPY)
-	$(MAKE) recover
-	status=0; \
+	rm -rf $(BUILD) $(ECO_COPY) $(DCMB8_COPY) $(DCMB8_BUILD)
+	$(MAKE) dcmb8-copy
+	@mkdir -p build
+	$(MAKE) dcmb8-recover > build/signoff_dcmb8_flow.log 2>&1 & derivative=$$!; \
+	status=0; $(MAKE) recover || status=1; \
+	wait $$derivative || { status=1; echo "signoff: dcmb8's flow failed (build/signoff_dcmb8_flow.log)"; }; \
+	tail -5 build/signoff_dcmb8_flow.log; \
 	$(SIGNOFF) run signoff/dcmb.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) -D stage=recover $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	for check in xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) eco-saturated eco-copy eco-synth || status=1; \
 	$(SIGNOFF) run signoff/dcmb_eco.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_eco || status=1; \
 	$(MAKE) functional-timing FUNCTIONAL_STAGE=$(BUILD)/eco_saturated FUNCTIONAL_SPEF=build/signoff_eco/parasitics FUNCTIONAL=$(CHECKS)/functional_eco || status=1; \
-	for check in eco-bench eco-scan eco-vt-mix equivalence-eco equivalence-eco-selftest handoff; do $(MAKE) $$check || status=1; done; \
+	for check in eco-bench eco-scan eco-vt-mix equivalence-eco equivalence-eco-selftest handoff release-compare release-compare-selftest; do $(MAKE) $$check || status=1; done; \
+	$(SIGNOFF) run signoff/dcmb8.toml -j $(SIGNOFF_CORES) -D flow=$(DCMB8_BUILD) $(SIGNOFF_FLAGS) --out build/signoff_dcmb8 || status=1; \
+	for check in $(DCMB8_CHECKS); do $(MAKE) dcmb8-$$check || status=1; done; \
+	$(MAKE) dcmb8-bench || status=1; \
 	exit $$status
 
 clean:

@@ -2,7 +2,8 @@
 
 include tools/sim.mk
 
-CHECKS := build/checks
+# Each level keeps its checks in a folder of its own
+CHECKS := $(if $(filter-out dcmb,$(TOP)),build/checks_$(TOP),build/checks)
 MACRO_MODELS := rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
 CELL_MODELS := $(CHECKS)/cells/cells.f
 
@@ -37,8 +38,11 @@ scan: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	@grep ' PASS$$' $(CHECKS)/scan/log.txt
 
 # Starting and placed utilization
+# dcmb's outline was sized at 63%; dcmb8's is set by its macro row at
+# 63% or less
+UTILIZATION_BAR := $(if $(filter-out dcmb,$(TOP)),--max 63.0,--min 62.5 --max 63.5)
 utilization: $(BUILD)/floorplan/dcmb.odb $(BUILD)/place/dcmb.odb
-	python3 checks/utilization.py $(BUILD)/floorplan/dcmb.def --min 62.5 --max 63.5
+	python3 checks/utilization.py $(BUILD)/floorplan/dcmb.def $(UTILIZATION_BAR)
 	python3 checks/utilization.py $(BUILD)/place/dcmb.def --report-only
 
 # Vt mix and leakage, before and after recovery
@@ -67,7 +71,7 @@ clock-tree: $(BUILD)/recover/checked
 # sign-off's parasitics of the same build, as make signoff leaves them in
 # build/signoff, or from FUNCTIONAL_SPEF=FOLDER. Setup at SS also covers
 # the ends listed at FF.
-FUNCTIONAL_SPEF ?= build/signoff/parasitics
+FUNCTIONAL_SPEF ?= $(if $(filter-out dcmb,$(TOP)),build/signoff_$(TOP),build/signoff)/parasitics
 FUNCTIONAL ?= $(CHECKS)/functional
 FUNCTIONAL_STAGE ?= $(BUILD)/recover
 functional_timing = CORNER=$(1) IN=$(FUNCTIONAL_STAGE)/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \

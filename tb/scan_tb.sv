@@ -15,7 +15,11 @@ module scan_tb;
   localparam logic SCAN_EN_START = 1'b1;
   `include "dcmb_ports.svh"
 
-  dcmb dut (.*);
+  // the level under test, dcmb unless the build names another
+`ifndef DUT
+`define DUT dcmb
+`endif
+  `DUT dut (.*);
 
   initial begin
     forever begin

@@ -19,7 +19,11 @@ module xprop_tb;
   localparam logic SCAN_EN_START = 1'b0;
   `include "dcmb_ports.svh"
 
-  dcmb dut (.*);
+  // the level under test, dcmb unless the build names another
+`ifndef DUT
+`define DUT dcmb
+`endif
+  `DUT dut (.*);
 
   // axi_clk is clk divided by two, toggled at every rising edge of clk
   initial begin

@@ -1,6 +1,8 @@
 # Equivalence of the flow's netlists with the RTL, included by the Makefile
 
-EQCHECK_DIR ?= build/eqcheck
+# Each level proves in a folder of its own
+EQCHECK_DIR ?= $(if $(filter-out dcmb,$(TOP)),build/eqcheck_$(TOP),build/eqcheck)
+export EQCHECK_TOP = $(TOP)
 export EQCHECK_THREADS ?= 4
 export EQCHECK_WALL_S ?= 300
 export EQCHECK_MEMORY_GB ?= 8
@@ -26,11 +28,11 @@ equivalence: equivalence-$(LAST_STAGE)
 # scan_out is tied low in the RTL and driven by the chains after stitching,
 # so it is compared on neither side.
 $(EQCHECK_DIR)/reference/inputs.sha: FORCE
-	$(call hash_inputs,$(RTL),LANES=$(LANES))
+	$(call hash_inputs,$(RTL),TOP=$(TOP) LANES=$(LANES))
 
 # Reference netlist of the RTL files given
 define write_reference
-	$(SYNTHESIS) ref --top dcmb -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(if $(filter dcmb,$(TOP)),-G LANES=$(LANES)) --ignore-assertions --remove-port scan_out \
 	  --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  --findings $(@D)/findings.txt -o $@ $(1) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@grep -E '^(x|z|undriven|latch|full_case|parallel_case) ' $(@D)/findings.txt || true
@@ -47,7 +49,7 @@ $(EQCHECK_DIR)/%/in/ref.v: $(EQCHECK_DIR)/reference/dcmb.v
 # Netlists
 $(EQCHECK_DIR)/synth/in/net.v: $(BUILD)/synth/dcmb.v tools/eqcheck/remove_ports.py
 	@mkdir -p $(@D)
-	python3 tools/eqcheck/remove_ports.py --top dcmb --port scan_out $< $@
+	python3 tools/eqcheck/remove_ports.py --top $(TOP) --port scan_out $< $@
 
 $(EQCHECK_DIR)/%/layout.v: $(BUILD)/%/dcmb.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -55,7 +57,7 @@ $(EQCHECK_DIR)/%/layout.v: $(BUILD)/%/dcmb.odb checks/write_netlist.tcl
 
 $(EQCHECK_DIR)/%/in/net.v: $(EQCHECK_DIR)/%/layout.v tools/eqcheck/remove_ports.py
 	@mkdir -p $(@D)
-	python3 tools/eqcheck/remove_ports.py --top dcmb --port scan_out $< $@
+	python3 tools/eqcheck/remove_ports.py --top $(TOP) --port scan_out $< $@
 
 # Proof of one stage, with the stages of synthesis as hints
 equivalence-%: $(EQCHECK_DIR)/%/in/net.v $(EQCHECK_DIR)/%/in/ref.v $(BUILD)/synth/dcmb.v

@@ -3,6 +3,8 @@
 SIMULATOR = poppy sim
 # The benches include tb/dcmb_ports.svh
 SIM_OPTIONS = --timescale 1ns/1ps --threads 1 --build-threads 1 +incdir+tb
+# The four-state and scan benches instantiate the level named by TOP
+SIM_OPTIONS += $(if $(TOP),+define+DUT=$(TOP))
 
 # RTL, four states from X: top, files
 simulate_rtl = $(SIMULATOR) $(SIM_OPTIONS) --top $(1) $(2)

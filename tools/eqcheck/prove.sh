@@ -19,6 +19,7 @@ stage=$(basename "$run_dir")
 # Job
 sed -e "s|@LIBERTY@|${liberty%, }|" \
     -e "s|@HINTS@|$hints|" \
+    -e "s|@TOP@|${EQCHECK_TOP:-dcmb}|g" \
     -e "s|@THREADS@|$EQCHECK_THREADS|" \
     -e "s|@WALL@|$EQCHECK_WALL_S|" \
     -e "s|@MEMORY@|$EQCHECK_MEMORY_GB|" \
