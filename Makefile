@@ -274,7 +274,7 @@ ci-dcmb:
 	$(MAKE) equivalence-eco
 
 ci-dcmb8:
-	$(SIGNOFF) run signoff/dcmb8.toml --only lock,design,bench,mutants,coverage --out build/signoff_dcmb8_ci
+	$(SIGNOFF) run signoff/dcmb8.toml --only lock,design,bench,mutants,coverage --out build/signoff8_ci
 	$(MAKE) dcmb8-bench
 	$(MAKE) dcmb8-place
 	$(MAKE) dcmb8-check
@@ -296,7 +296,7 @@ ci-dcmb8:
 # memory beside other jobs.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
-DCMB8_CHECKS := xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest equivalence handoff
+DCMB8_SIGNOFF_CHECKS := xprop scan utilization vt-mix leakage clock-tree functional-timing functional-timing-selftest equivalence handoff
 signoff:
 	rm -rf $(BUILD) $(ECO_COPY) $(DCMB8_COPY) $(DCMB8_BUILD)
 	$(MAKE) dcmb8-copy
@@ -311,8 +311,8 @@ signoff:
 	$(SIGNOFF) run signoff/dcmb_eco.toml -j $(SIGNOFF_CORES) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff_eco || status=1; \
 	$(MAKE) functional-timing FUNCTIONAL_STAGE=$(BUILD)/eco_saturated FUNCTIONAL_SPEF=build/signoff_eco/parasitics FUNCTIONAL=$(CHECKS)/functional_eco || status=1; \
 	for check in eco-bench eco-scan eco-vt-mix equivalence-eco equivalence-eco-selftest handoff release-compare release-compare-selftest; do $(MAKE) $$check || status=1; done; \
-	$(SIGNOFF) run signoff/dcmb8.toml -j $(SIGNOFF_CORES) -D flow=$(DCMB8_BUILD) $(SIGNOFF_FLAGS) --out build/signoff_dcmb8 || status=1; \
-	for check in $(DCMB8_CHECKS); do $(MAKE) dcmb8-$$check || status=1; done; \
+	$(SIGNOFF) run signoff/dcmb8.toml -j $(SIGNOFF_CORES) -D flow=$(DCMB8_BUILD) $(SIGNOFF_FLAGS) --out build/signoff8 || status=1; \
+	for check in $(DCMB8_SIGNOFF_CHECKS); do $(MAKE) dcmb8-$$check || status=1; done; \
 	$(MAKE) dcmb8-bench || status=1; \
 	exit $$status
 
@@ -331,7 +331,7 @@ DCMB8_PARASITICS ?= build/signoff8/parasitics
 DCMB8_DESIGN ?= build/dcmb8/design.json
 DCMB8_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DCMB8_DESIGN))
 
-dcmb8-%: FORCE
+dcmb8-%: $(DCMB8_DESIGN) FORCE
 	@test -n "$(strip $(DCMB8_RTL))" || { echo "dcmb8: no RTL files in $(DCMB8_DESIGN)"; exit 1; }
 	$(MAKE) --no-print-directory $* TOP=dcmb8 LANES=1 BUILD=$(DCMB8_BUILD) RTL="$(DCMB8_RTL)" \
 	  CHECKS=$(DCMB8_CHECKS) FUNCTIONAL_SPEF=$(DCMB8_PARASITICS) EARLY_OUT=build/signoff8_early

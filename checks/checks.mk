@@ -2,8 +2,7 @@
 
 include tools/sim.mk
 
-# Each level keeps its checks in a folder of its own
-CHECKS := $(if $(filter-out dcmb,$(TOP)),build/checks_$(TOP),build/checks)
+CHECKS := build/checks
 MACRO_MODELS := rtl/models/fakeram7_256x256.sv rtl/models/fakeregfile_128x64.sv
 CELL_MODELS := $(CHECKS)/cells/cells.f
 
@@ -71,7 +70,7 @@ clock-tree: $(BUILD)/recover/checked
 # sign-off's parasitics of the same build, as make signoff leaves them in
 # build/signoff, or from FUNCTIONAL_SPEF=FOLDER. Setup at SS also covers
 # the ends listed at FF.
-FUNCTIONAL_SPEF ?= $(if $(filter-out dcmb,$(TOP)),build/signoff_$(TOP),build/signoff)/parasitics
+FUNCTIONAL_SPEF ?= build/signoff/parasitics
 FUNCTIONAL ?= $(CHECKS)/functional
 FUNCTIONAL_STAGE ?= $(BUILD)/recover
 functional_timing = CORNER=$(1) IN=$(FUNCTIONAL_STAGE)/dcmb.odb SPEF=$(FUNCTIONAL_SPEF)/$(2).spef SDC=$(3) \
