@@ -233,12 +233,14 @@ picture: $(BUILD)/place/dcmb.odb
 	DEF=$(BUILD)/place/dcmb.def PNG=$(BUILD)/place/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	pngquant --force --output $(BUILD)/place/placement.png 16 $(BUILD)/place/placement_full.png
 
-# The README's pictures, drawn in the same way from the recovered layout
+# The README's pictures, drawn in the same way from the recovered layout;
+# dcmb8's (make dcmb8-pictures) carry its name
+PICTURES := doc/$(if $(filter-out dcmb,$(TOP)),$(TOP)_)
 pictures: $(BUILD)/recover/checked
 	DEF=$(BUILD)/recover/dcmb.def PNG=$(BUILD)/recover/placement_full.png $(VIEWER) flow/picture.tcl > $(BUILD)/recover/picture.log 2>&1
-	pngquant --force --output doc/placement.png 16 $(BUILD)/recover/placement_full.png
+	pngquant --force --output $(PICTURES)placement.png 16 $(BUILD)/recover/placement_full.png
 	WIRES=1 DEF=$(BUILD)/recover/dcmb.def PNG=$(BUILD)/recover/layout_full.png $(VIEWER) flow/picture.tcl >> $(BUILD)/recover/picture.log 2>&1
-	pngquant --force --output doc/layout.png 16 $(BUILD)/recover/layout_full.png
+	pngquant --force --output $(PICTURES)layout.png 16 $(BUILD)/recover/layout_full.png
 
 # Continuous integration: sign-off's source checks, the flow as far as it
 # goes, the floorplan and scan check, the early sign-off run, and release
