@@ -15,7 +15,7 @@ ECO_SYNTH := $(BUILD)/eco_synth
 
 # Patched copy, and its design file for sign-off with paths from here
 $(ECO_COPY)/inputs.sha: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(sort $(shell find $(filter-out tests,$(ECO_COPIED)) -type f)))
+	$(call hash_inputs,$(ECO_PATCH) $(sort $(shell find $(filter-out tests,$(ECO_COPIED)) -type f -not -path "*/__pycache__/*")))
 
 $(ECO_COPY)/design.json: $(ECO_COPY)/inputs.sha
 	rm -rf $(ECO_COPY)/tree && mkdir -p $(ECO_COPY)/tree
