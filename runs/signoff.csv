@@ -13,6 +13,20 @@ dcmb,setup_slack_ns,0.021008
 dcmb,synth_cells,71057
 dcmb,timed_endpoints,88036
 dcmb,wire_length_um,952824
+dcmb8,bench_carriers_per_us,42.67
+dcmb8,cell_area_um2,9350.68
+dcmb8,core_area_um2,41562.8
+dcmb8,die_area_um2,43391.8
+dcmb8,excepted_endpoints,8
+dcmb8,exceptions,6
+dcmb8,hold_slack_ns,0.010693
+dcmb8,max_delays_ns,2.196
+dcmb8,period_ns,0.732422
+dcmb8,power_mw,55.3437
+dcmb8,setup_slack_ns,0.033277
+dcmb8,synth_cells,45892
+dcmb8,timed_endpoints,54846
+dcmb8,wire_length_um,517130
 dcmb_eco,bench_carriers_per_us,85.33
 dcmb_eco,cell_area_um2,14832.1
 dcmb_eco,core_area_um2,73094.8
