@@ -80,6 +80,57 @@ joins chain 3. The chain order of release 1.1 is written to
 needs its new views, since the netlist, SPEF, GDS and timing models all
 change.
 
+Release 1.2: dcmb8
+------------------
+
+``dcmb8`` is the eight-channel combiner on one lane (specification, the
+eight-channel derivative). It has the ports, clocks, resets, modes and
+register map of ``dcmb`` with SATURATED, and the interface's dcmb8
+section lists what differs in use: channels 8 to 15 are not served, the
+FFT port sustains one carrier every 32 cycles, and an initialization
+takes about 110 cycles. ``make dcmb8-handoff`` writes its views into
+``build/flow8/handoff/1.2`` from its recovered layout. The files are
+those of the table above, named ``dcmb8.gds``, ``dcmb8.lef``,
+``dcmb8_slow.lib``, ``dcmb8_fast.lib``, ``dcmb8.v`` and ``dcmb8.spef``,
+with the same constraint files, since the constraints are shared. In its
+timing models the smallest clock-to-output is 303.6 ps at SS and
+184.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``dcmb8``
+   * - Die, core
+     - 262.17 x 165.51 um, core 2.16 um inside it (257.85 x 161.19 um)
+   * - Pins
+     - ``fft_*`` on M4 along the west edge and ``dm_*`` on M4 along the
+       east edge, both below the macro row along the north edge; AXI,
+       scan, clock and reset pins on M5 along the south edge
+   * - Supply straps
+     - M8 and M9 as for ``dcmb``, 2 um wide every 10.8 um (VDD from
+       x = 14.4 um, VSS from x = 10.8 um on M9). Sign-off's drop assumes
+       each M9 strap fed every 50 um on four rows from y = 9 um
+   * - ``clk`` tree (make dcmb8-clock-tree)
+     - 12,944 sinks; insertion 234.7 / 245.3 / 274.3 ps at SS (skew
+       39.5 ps) and 135.7 / 147.0 / 165.9 ps at FF (skew 30.3 ps)
+   * - ``axi_clk`` tree
+     - 96 sinks; 262.9 ps mean at SS, 147.7 ps at FF (skew 1.8 ps)
+   * - Scan
+     - 16 chains on the same ports, stitched by location: chains 0 to 14
+       of 862 or 863 ``clk`` flops and chain 15 of the 96 AXI flops; the
+       order is in ``build/flow8/place/scan_chains.txt``
+   * - Vt mix and leakage at TT
+     - SLVT 0.6%, RVT 97.3%, LVT 2.1% after recovery (1.5%, 93.7%, 4.8%
+       before); cell leakage 19.5 uW (27.2 before), 1,050.7 uW with the
+       macros
+
+The known limits of release 1.0 below hold for ``dcmb8`` too, with its
+own figures: hold at FF is 10.7 ps at a scan input of the weight store's
+write data registers, and the layout tool's functional reading leaves no
+end between registers under 10 ps (runs/dcmb8.rst, run 038).
+
 Outline, pins and supplies
 --------------------------
 

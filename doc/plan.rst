@@ -418,7 +418,7 @@ A group's four weight words share two macros in the one-lane map (Weight map, ab
 Physical plan of ``dcmb8``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sizes. The weight macros are 84 um tall, so ``dcmb``'s two rows (168 um) do not fit the height of a 1.6:1 core near 63%, which for 17,320 um2 of macros (6 x 33.25 x 84 + 2 x 8.36 x 33.6) and about 7,300 um2 of cells is about 250 x 156 um. The six weight macros therefore form one row of three facing pairs with ``dcmb``'s 18 um pin channels and 2.16 um between pairs, 3 x (2 x 33.25 + 18) + 2 x 2.16 = 257.82 um. The core is the smallest 1.6:1 rectangle, long side east-west, whose width holds that row and whose starting utilization is at most 63%. Its width is the row's rounded up to the 0.054 um site, 257.85 um (4,775 sites), and its height that width over 1.6 rounded up to the 0.27 um row, 161.19 um (597 rows), so the core is 41,562.8 um2. With the margin of 2.16 um the die is 262.17 x 165.51 um, 43,391.8 um2. The synthesized netlist of the ``dcmb8`` RTL has 45,892 cells with 7,260.5 um2 of cell area, so the starting utilization is 59.1%. A 1.6:1 core at 63% would be 249.9 um wide and could not hold the row. The outline is fixed here, before the first placement, and the floorplan prints the figure derived from the current netlist beside it.
+Sizes. The weight macros are 84 um tall, so ``dcmb``'s two rows (168 um) do not fit the height of a 1.6:1 core near 63%, which for 17,320 um2 of macros (6 x 33.25 x 84 + 2 x 8.36 x 33.6) and about 7,300 um2 of cells is about 250 x 156 um. The six weight macros therefore form one row of three facing pairs with ``dcmb``'s 18 um pin channels and 2.16 um between pairs, 3 x (2 x 33.25 + 18) + 2 x 2.16 = 257.82 um. The core is the smallest 1.6:1 rectangle, long side east-west, whose width holds that row and whose starting utilization is at most 63%. Its width is the row's rounded up to the 0.054 um site, 257.85 um (4,775 sites), and its height that width over 1.6 rounded up to the 0.27 um row, 161.19 um (597 rows), so the core is 41,562.8 um2. With the margin of 2.16 um the die is 262.17 x 165.51 um, 43,391.8 um2. The synthesized netlist of the ``dcmb8`` RTL has 45,892 cells with 7,260.5 um2 of cell area, so the starting utilization is 59.1%, and 59.4% with the taps placed. A 1.6:1 core at 63% would be 249.9 um wide and could not hold the row. The outline is fixed here, before the first placement, and the floorplan prints the figure derived from the current netlist beside it.
 
 Floorplan. The row lies along the north edge, column 0's macros in the three western places and column 1's in the three eastern (MY west and R0 east in each pair), and the band of about 76 um south of it holds the logic. The lane and its two buffer macros sit in the west of the band beside the FFT pins, the slicer beside the lane, the weight store's control and load path under the row, and the output formatter against the east edge. ``fft_*`` are on the west edge and ``dm_*`` on the east edge, both below the row, and ``s_axi_*``, ``scan_*``, the clocks and resets on the south edge. The floorplan script finds the weight macros by query and chooses one row or two from the number of store rows that it finds.
 
