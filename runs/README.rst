@@ -23,3 +23,5 @@ Run 033 is the release run of releases 1.0 and 1.1 together (commit 6e3aae3).
 Runs 034 to 038 brought ``dcmb8``, the one-lane derivative, from its first synthesis to a recovered layout in its own build folder, with the outline fixed before the first placement (``dcmb8.rst``). Its timing and layout checks passed in sign-off, and ``dcmb``'s DEFs and netlists rebuilt byte-identically with the changed scripts.
 
 Run 039 is the first whole sign-off of ``dcmb8`` (SIGNOFF PASS dcmb8), whose figures are its record in ``signoff.csv``.
+
+Run 040 is the release run of releases 1.0, 1.1 and 1.2 together (commit 1f457eb).
