@@ -1,7 +1,6 @@
 # Equivalence of the flow's netlists with the RTL, included by the Makefile
 
-# Each level proves in a folder of its own
-EQCHECK_DIR ?= $(if $(filter-out dcmb,$(TOP)),build/eqcheck_$(TOP),build/eqcheck)
+EQCHECK_DIR ?= build/eqcheck
 export EQCHECK_TOP = $(TOP)
 export EQCHECK_THREADS ?= 4
 export EQCHECK_WALL_S ?= 300
