@@ -324,11 +324,12 @@ clean:
 # The dcmb8 level, the one-lane derivative: every stage and check above runs
 # for it as dcmb8-STAGE (dcmb8-place, dcmb8-route, dcmb8-recover, dcmb8-check,
 # dcmb8-picture, dcmb8-early and so on) in its own build folder, with its own
-# settings and its RTL files from its design file. Its checks write to their
-# own folder, and its functional timing reads the parasitics of its own
-# sign-off run.
+# settings and its RTL files from its design file. Its checks and proofs
+# write to folders of their own, and its functional timing reads the
+# parasitics of its own sign-off run.
 DCMB8_BUILD ?= build/flow8
 DCMB8_CHECKS ?= build/checks8
+DCMB8_EQCHECK ?= build/eqcheck8
 DCMB8_PARASITICS ?= build/signoff8/parasitics
 DCMB8_DESIGN ?= build/dcmb8/design.json
 DCMB8_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DCMB8_DESIGN))
@@ -336,7 +337,7 @@ DCMB8_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 dcmb8-%: $(DCMB8_DESIGN) FORCE
 	@test -n "$(strip $(DCMB8_RTL))" || { echo "dcmb8: no RTL files in $(DCMB8_DESIGN)"; exit 1; }
 	$(MAKE) --no-print-directory $* TOP=dcmb8 LANES=1 BUILD=$(DCMB8_BUILD) RTL="$(DCMB8_RTL)" \
-	  CHECKS=$(DCMB8_CHECKS) FUNCTIONAL_SPEF=$(DCMB8_PARASITICS) EARLY_OUT=build/signoff8_early
+	  CHECKS=$(DCMB8_CHECKS) EQCHECK_DIR=$(DCMB8_EQCHECK) FUNCTIONAL_SPEF=$(DCMB8_PARASITICS) EARLY_OUT=build/signoff8_early
 
 include checks/checks.mk
 include tb/benches.mk
