@@ -315,3 +315,18 @@ testbench instantiates ``dcmb``), the four-state simulation, DRC and LVS
 were not run, and neither was the whole sign-off. The floorplan check was
 seen to fail on two altered copies of the placed DEF: a buffer macro
 moved into weight slot 0 (an overlap) and an FFT pin moved above the row.
+
+Mutant runs of the patched copy
+-------------------------------
+
+Sign-off's mutants check on the first dcmb8 cases (``signoff run
+signoff/dcmb8.toml --only lock,design,bench,mutants,coverage``) passed its
+bars with five survivors. Two runs with only bench, mutants and coverage,
+each on a scratch copy of the patched tree under a scratch configuration
+that differed from signoff/dcmb8.toml only in its design file, judged the
+better cases before they were committed. The first (cases extended in
+``edges``, ``interleaved`` and ``group_switch``) left two survivors, 17
+and 108; the second, with the ``released`` check in ``backpressure`` and
+its statement in the specification, left 108 alone, 30 of 30 caught and
+19 of 20 in control logic, as run 039 read again. Survivor 108 changes no
+output (tb/README.rst in the patched copy, Mutants of dcmb8).

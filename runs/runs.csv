@@ -85,5 +85,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036-dcmb8-route,2026-12-23,working tree on 91d363f,route and finish of dcmb8 (final one-lane RTL; 45892 synthesized cells; M4 reserve 5%; flow extraction),24.8,0.0,10.7,0,0,26790,57772
 037-dcmb8-recover,2026-12-23,working tree on 91d363f,hold ECO (15 buffers) and leakage recovery of dcmb8; figures from signoff --only timing and layout (power and IR drop did not run on the old cases),33.3,0.0,10.7,0,0,26791,57787
 038-dcmb8-recover,2026-12-23,working tree on 91d363f,hold ECO (17 buffers) and leakage recovery of dcmb8; figures from signoff --only timing and layout (SIGNOFF PARTIAL; 14 passed),33.3,0.0,10.7,0,0,26791,57789
+038-dcmb8-mutants-1,2026-12-23,working tree on 14d192a,signoff --only bench mutants coverage of a scratch copy of the patched tree (4 survivors left 2: edges interleaved and group_switch extended),,,,,,,
+038-dcmb8-mutants-2,2026-12-23,working tree on c935268,signoff --only bench mutants coverage of a scratch copy with the released check (survivor 17 caught; only 108 left),,,,,,,
 039-dcmb8-signoff,2026-12-23,82d12ac,signoff --record of dcmb8 on the recovered layout (SIGNOFF PASS dcmb8),33.3,0.0,10.7,0,0,,57789
 040-release-1.2,2026-12-23,1f457eb,signoff --release of releases 1.0 1.1 and 1.2 (SIGNOFF PASS dcmb dcmb_eco and dcmb8),33.3,0.0,10.7,0,0,,57789
