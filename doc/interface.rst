@@ -21,7 +21,7 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low, at least 8 ``clk`` cycles
+     - Core reset, active low, at least 8 ``clk`` cycles. The core's reset takes effect at the fifth ``clk`` edge after ``rst_n`` falls. From then on ``fft_ready`` and ``dm_valid`` are low and no AXI request is taken, and a beat taken before that edge is lost.
    * - ``axi_clk``
      - in
      -
@@ -110,12 +110,12 @@ Ports
 FFT port
 --------
 
-A carrier is eight beats, antennas 0 to 7 in order, all with the same tags. The port expects each channel-symbol whole and in increasing carrier index, which is the order the FFT cluster emits, and then sustains one carrier every 16 cycles. Any other order is processed correctly, more slowly: a carrier that starts a new run waits for its bank to be loaded, which costs up to about 25 cycles when the previous run has to drain and be written back first. Beats may come in consecutive cycles or with gaps, and carriers of different channels may follow each other at any carrier boundary. The input rules (incomplete and discarded carriers) are stated in the specification.
+A carrier is eight beats, antennas 0 to 7 in order, all with the same tags. The port expects each channel-symbol whole and in increasing carrier index, which is the order the FFT cluster emits, and then sustains one carrier every 16 cycles. Any other order is processed correctly, more slowly: a carrier that starts a new run waits for its bank to be loaded, which costs up to about 25 cycles when the previous run has to drain and be written back first, so carrier-interleaved traffic leaves at two carriers every 80 cycles. Beats may come in consecutive cycles or with gaps, and carriers of different channels may follow each other at any carrier boundary. The input rules (incomplete and discarded carriers) are stated in the specification.
 
 Demapper port
 -------------
 
-Every committed carrier that is not discarded is offered once, in commit order. A carrier of a run whose stream stops before the end of its group may stay in the loop until the next carrier of the port arrives or FLUSH is written. ``dm_ready`` may be held low for any time; the FFT port then stalls once the buffers fill.
+Every committed carrier that is not discarded is offered once, in commit order. A carrier of a run whose stream stops before the end of its group may stay in the loop until the next committed carrier arrives (a dropped or discarded carrier does not count) or FLUSH is written. ``dm_ready`` may be held low for any time; the FFT port then stalls once the buffers fill. With ``dm_ready`` held low from an empty block, ``fft_ready`` stays low for good once 38 whole carriers and two beats of the next have been taken (``dcmb8``: 22), and rises in the 12th cycle after the first demapper transfer.
 
 Registers
 ---------
@@ -141,7 +141,7 @@ Addresses are byte addresses of 32-bit registers. Reads of a write-only field re
    * - 0x008
      - IDLE
      - RO
-     - Bit c: channel c is idle (disabled, with no run queued, active or draining)
+     - Bit c: channel c is idle (disabled, with no run queued, active or draining). A channel's bit rises about 35 ``clk`` cycles after its last carrier has been delivered (``dcmb8``: 71), while the loop advances, because its run drains and is written back first. A later run whose stream stops before its group's end holds the loop, and this write-back with it, until the next committed carrier or FLUSH.
    * - 0x00C
      - DROPPED
      - RO
@@ -179,7 +179,7 @@ Addresses are byte addresses of 32-bit registers. Reads of a write-only field re
      - RW
      - Channel c (0 to 15): ENABLE in bit 0, STEP s in 7:4, SEG_A in 11:8, SEG_B in 15:12, MOD_A in 17:16, MOD_B in 19:18, MOD_C in 21:20; other bits read 0
 
-Every register resets to 0 on a core reset, except CHAN_CFG, which resets to 0x00000020 (disabled, STEP 2), and IDLE, which shows status and so reads 0x0000FFFF after a core reset. STEP is stored clamped to 2 .. 10 and SEG_A and SEG_B to 0 .. 13. A modulation code selects QPSK (0), 16QAM (1), 64QAM (2), or combining without weight updates (3).
+Every register resets to 0 on a core reset, except CHAN_CFG, which resets to 0x00000020 (disabled, STEP 2), and IDLE, which shows status and so reads 0x0000FFFF after a core reset. STEP is stored clamped to 2 .. 10 and SEG_A and SEG_B to 0 .. 13. A modulation code selects QPSK (0), 16QAM (1), 64QAM (2), or combining without weight updates from data carriers (3).
 
 Access rules:
 
@@ -191,7 +191,7 @@ Access rules:
 
 SATURATED tells the demodulator's gain control which channels clip. The clamp that sets it is the output saturation y = sat16(rne(S, 14)) of the combining (specification, Combining and the weight update, step 3), whose result is the ``dm_data`` that the demapper receives. A carrier is clamped when rne(S, 14) of its real or its imaginary part lies outside -32768 .. 32767. The clamps of the error, the scaled error and the weight update never set it. Every carrier that reaches the demapper port counts, whatever its class, and a dropped or discarded carrier never does. A carrier enters the output queue at least one ``clk`` cycle before it is offered at the port, so a read whose request starts after a carrier's transfer sees its bit. Like the counters, SATURATED is kept through an AXI reset alone. Release 1.0 answers 0x018 as an address not in the table.
 
-The weights in the macros are not defined at power-up and are kept through a core reset, so a channel must be initialized, or written weight by weight, before it is enabled.
+The weights in the macros are not defined at power-up and are kept through a core reset, so a channel must be initialized, or written weight by weight, before it is enabled. The loop is decision-directed, so it converges only from weights that already put the combined carriers in their right decision regions. From a uniform INIT_WEIGHT start it can settle on a rotated constellation and stay there. Start a channel from weights estimated from its pilots, written weight by weight.
 
 Requests that meet
 ------------------
@@ -202,8 +202,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - AW and W valid in the same cycle as AR
-     - The port serves one command at a time. The write is taken first and the read after it, so the read sees the write.
+   * - AW and W both valid, with AR, at the edge where the port chooses its next command (the first ``axi_clk`` edge at which it is free)
+     - The port serves one command at a time. The write is taken first and the read after it, so the read sees the write. A request that becomes valid after the choice waits for the next one.
    * - AW valid without W, or W without AW
      - Nothing is taken until both are valid; both are then taken in the same cycle.
    * - A new request while a response waits for BREADY or RREADY
@@ -217,12 +217,12 @@ Requests that meet
    * - A load for a channel and group whose earlier run has not been written back
      - The load waits for that write-back.
    * - CHAN_CFG written while the channel is enabled
-     - Takes effect from the next carrier to reach the input stage's commit or the slicer, which can fall inside a symbol. Configure a channel while it is disabled.
+     - Takes effect from the next carrier to reach the input stage's commit or the slicer, which can fall inside a symbol. A register write takes effect before its response, so a carrier whose eighth beat is transferred after the response counts after the write. One in between may fall on either side. Configure a channel while it is disabled.
    * - FLUSH while no run is open
      - No effect.
    * - A write that clears bit c of SATURATED takes effect in the same ``clk`` cycle as a clamped carrier of channel c enters the output queue (release 1.1)
      - The bit stays set, so no clip is lost.
-   * - A request not yet answered when the core's reset takes effect (within 4 ``clk`` cycles after ``rst_n`` falls)
+   * - A request not yet answered when the core's reset takes effect (Ports, ``rst_n``)
      - Answered with SLVERR, read data 0. The command may have been partly carried out (an initialization stops where it is). A request that the core finished before that is answered normally.
    * - AW, W or AR while the core is in reset
      - Not taken: ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low.
@@ -247,10 +247,10 @@ The eight-channel derivative ``dcmb8``
    * - FFT port
      - Sustains one carrier every 32 cycles in the stated order, 42.67 M carriers/s. A carrier that starts a new run waits 31 cycles for its bank when the previous run has to drain and be written back first, and then starts at the next slot boundary, so carrier-interleaved traffic leaves at two carriers every 160 cycles. The buffers hold 16 carriers. With ``dm_ready`` held low from an empty block, ``fft_ready`` stays low for good once 22 whole carriers and two beats of the next have been taken (specification, the eight-channel derivative).
    * - Carriers of channels 8 to 15
-     - Accepted at the port's rate, discarded and counted in DISCARDED, as for a disabled channel
+     - Accepted at up to one beat a cycle, discarded and counted in DISCARDED, as a disabled channel's carriers are
    * - CHAN_CFG[c], 0x100 + 4c
      - Channels 0 to 7 as for ``dcmb``. For c = 8 to 15 the register reads 0 and a write is answered OKAY and ignored, so these channels can never be enabled.
    * - IDLE (0x008), SATURATED (0x018)
-     - Bits 7:0 as for ``dcmb``. Bits 15:8 read 0, so IDLE reads 0x000000FF after a core reset. A channel's IDLE bit rises about 71 ``clk`` cycles after its last carrier has been delivered.
+     - Bits 7:0 as for ``dcmb``. Bits 15:8 read 0, so IDLE reads 0x000000FF after a core reset. A channel's IDLE bit rises about 71 ``clk`` cycles after its last carrier has been delivered, while the loop advances (Registers, IDLE).
    * - WCMD (0x02C)
      - A command whose WADDR names a channel from 8 to 15 completes with SLVERR and changes nothing, WDATA included. An initialization writes 96 words, and its WCMD write is answered about 110 ``clk`` cycles after its address is taken. WCMD with code 0 completes with OKAY, as for every channel.

@@ -42,7 +42,7 @@ Units
      -
      - ``dcmb_tp_ram`` (two-port buffer macro), ``dcmb_sp_ram`` (weight macro), ``dcmb_clock_gate``, ``dcmb_reset_sync``
 
-The sizing parameter ``LANES`` on ``dcmb`` is 1 or 2 (default 2). A lane has 32/``LANES`` branches, a slot is 32/``LANES`` cycles, and the block serves 8 x ``LANES`` channels with two buffer macros and six weight macros per lane.
+The sizing parameter ``LANES`` on ``dcmb`` is 1 or 2 (default 2). A lane has 32/``LANES`` branches, a slot is 32/``LANES`` cycles, and the block serves 8 x ``LANES`` channels with two buffer macros and six weight macros per lane. With ``LANES`` = 1, ``dcmb`` keeps the registers of all 16 channels but has weight words for channels 0 to 7 only, so channels 8 to 15 must stay disabled. ``dcmb8`` removes their registers.
 
 Formats and the reference scale
 -------------------------------
@@ -82,12 +82,12 @@ For carrier n with branch samples x(b) and weights w(b), b = 0 to 31, the block 
 3. Output. y = sat16(rne(S, 14)) on each part, Q1.15. rne(v, k) divides by 2^k and rounds half to even, and sat16 clamps to -32768 .. 32767.
 4. Branch power. P = sum over b of xr(b)^2 + xi(b)^2, an unsigned integer of at most 37 bits (Q6.30). Its exponent is E = floor(log2 P) - 30, which lies in -30 .. 6 for P > 0, and E = -128 for P = 0. ``dm_exp`` carries E as an 8-bit two's complement number.
 5. Reference. d is the pilot value for a pilot carrier, and otherwise the nearest point of the layer's constellation. On each axis the decided level has the index equal to the number of thresholds that are less than or equal to the value, counting from the most negative level.
-6. Error. e = d - y on each part, a 17-bit Q2.15 integer (|e| is at most 1.67).
+6. Error. e = d - y on each part, a 17-bit Q2.15 integer (the magnitude of each part is at most 1.67).
 7. Scaled error. With the channel's step s (2 .. 10) the shift is h = s + E, which lies in -28 .. 16. For h >= 0, u = rne(e, h). For h < 0, u = e x 2^(-h). Each part of u is then clamped to -32768 .. 32767 (Q1.15). This is the normalized step 2^-s / 2^E with the branch power rounded down to a power of two.
 8. Gradient. g(b) = u conj(x(b)): real ur xr + ui xi, imaginary ui xr - ur xi, 33-bit Q3.30 integers. The weight increment is dw(b) = rne(g(b), 16) in Q2.14.
 9. Update. w'(b) = sat16(w(b) + dw(b)) on each part, where w(b) is the weight as it stands when the update is applied.
 
-A carrier updates no weight when it is a TMCC or AC carrier, when its layer's modulation code is 3, or when P = 0. Such carriers are still combined and delivered.
+A carrier updates no weight when it is a TMCC or AC carrier, when it is a data carrier whose layer's modulation code is 3, or when P = 0. Such carriers are still combined and delivered.
 
 Update order
 ~~~~~~~~~~~~
@@ -192,7 +192,7 @@ Carrier k belongs to group g = min(k / 117, 47), so group 47 holds carriers 5,49
 * the carrier committed before it was the last of its group by index (117g + 116 for g below 47, and 5,616 for g = 47),
 * a flush command was executed after the carrier before it was committed.
 
-A flush command (CTRL.FLUSH) ends the open run after the last carrier committed before the command executes. A carrier whose eighth beat was transferred at the FFT port before the AXI write of FLUSH was accepted counts as committed before the command, because the input stage commits a carrier within 3 ``clk`` cycles of its last beat and a register command takes at least 4. The flush is needed only when a stream stops in the middle of a group: without it the last two carriers of that run stay in the loop until the next carrier arrives (see the loop below).
+A flush command (CTRL.FLUSH) ends the open run after the last carrier committed before the command executes. A carrier whose eighth beat was transferred at the FFT port before the AXI write of FLUSH was accepted counts as committed before the command, because the input stage commits a carrier within 3 ``clk`` cycles of its last beat and a register command takes at least 4. A register write takes effect before its response, so a carrier whose eighth beat is transferred after the response counts after the write. One in between may fall on either side. The flush is needed only when a stream stops in the middle of a group: without it the last two carriers of that run stay in the loop until the next committed carrier arrives (see the loop below). A dropped or discarded carrier does not count.
 
 The loop and its cycle budget
 -----------------------------
@@ -242,6 +242,8 @@ The loop advances as a whole. At each slot boundary the sequencer looks at the o
 While the loop holds, every register of the loop keeps its value (the lane clock gates are off and the slicer's stages see one registered enable), so the cycle counts above are counts of advancing cycles. Holding, not advancing, is what keeps a late carrier of the same run in the next-but-one order.
 
 A run end costs no slot when the next run's bank is loaded, which is always the case in the stated arrival order because a run lasts 117 slots there.
+
+The loop is decision-directed, so it converges only from weights that already put the combined carriers in their right decision regions. From a uniform INIT_WEIGHT start it can settle on a rotated constellation and stay there. A channel should therefore be started from weights estimated from its pilots and written weight by weight.
 
 Group switching and the weight store
 ------------------------------------
@@ -403,7 +405,7 @@ The eight-channel derivative ``dcmb8``
 Unserved channels
 ~~~~~~~~~~~~~~~~~
 
-Channels 8 to 15 are not served, and no register, flop or macro word exists for them. Their CHAN_CFG reads 0 and ignores writes, so they can never be enabled. A carrier tagged with one of them is accepted at the port's rate, discarded and counted in DISCARDED as a carrier of a disabled channel is. A host weight command (read, write or initialization) whose WADDR names one of them completes with SLVERR and changes nothing, WDATA included. Bits 15:8 of SATURATED and of IDLE read 0, so IDLE reads 0x000000FF after a core reset.
+Channels 8 to 15 are not served, and no register, flop or macro word exists for them. Their CHAN_CFG reads 0 and ignores writes, so they can never be enabled. A carrier tagged with one of them is accepted at up to one beat a cycle, discarded and counted in DISCARDED, as a disabled channel's carriers are. A host weight command (read, write or initialization) whose WADDR names one of them completes with SLVERR and changes nothing, WDATA included. Bits 15:8 of SATURATED and of IDLE read 0, so IDLE reads 0x000000FF after a core reset.
 
 Input buffer and ``fft_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +415,7 @@ With one lane every beat of a carrier goes to the same pair of buffer macros, so
 Host and group timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-A group's four weight words share two macros in the one-lane map (Weight map, above), so every load, write-back and initialization step takes two macro cycles where ``dcmb`` takes one. A channel initialization writes the channel's 96 words, two for each of the 48 groups, one a cycle, so the store's job takes 98 cycles for every channel, also where a channel's addresses straddle two macro rows. The write to WCMD is answered about 110 ``clk`` cycles after its address is taken at the port, the crossing included. A channel's IDLE bit rises about 71 cycles after its last carrier has been delivered, because its run drains and is written back first, so a read of IDLE must wait that long after the last output. When a new run's bank still holds a run that has to drain and be written back, the bank is loaded 31 cycles after that run has drained, if the store has no other job under way (2 cycles to choose the write-back, 13 for it, 3 to choose the load, 12 for the load and one for the loaded flag). A host command or another load under way adds its remaining cycles. The drain is decided at a slot boundary and the load lands one cycle after the next one, so the waiting carrier starts at the second slot boundary after the drain. In carrier-interleaved order every carrier is a run of one, and runs start 32 and 128 cycles apart in turn, so two carriers leave every 160 cycles (17.07 M carriers/s).
+A group's four weight words share two macros in the one-lane map (Weight map, above), so every load, write-back and initialization step takes two macro cycles where ``dcmb`` takes one. A channel initialization writes the channel's 96 words, two for each of the 48 groups, one a cycle, so the store's job takes 98 cycles for every channel, also where a channel's addresses straddle two macro rows. The write to WCMD is answered about 110 ``clk`` cycles after its address is taken at the port, the crossing included. While the loop advances, a channel's IDLE bit rises about 71 cycles after its last carrier has been delivered, because its run drains and is written back first, so a read of IDLE must wait that long after the last output. A later run whose stream stops before its group's end holds the loop, and this write-back with it, until the next committed carrier or FLUSH. When a new run's bank still holds a run that has to drain and be written back, the bank is loaded 31 cycles after that run has drained, if the store has no other job under way (2 cycles to choose the write-back, 13 for it, 3 to choose the load, 12 for the load and one for the loaded flag). A host command or another load under way adds its remaining cycles. The drain is decided at a slot boundary and the load lands one cycle after the next one, so the waiting carrier starts at the second slot boundary after the drain. In carrier-interleaved order every carrier is a run of one, and runs start 32 and 128 cycles apart in turn, so two carriers leave every 160 cycles (17.07 M carriers/s).
 
 Physical plan of ``dcmb8``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
