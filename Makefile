@@ -243,10 +243,10 @@ pictures: $(BUILD)/recover/checked
 	pngquant --force --output $(PICTURES)layout.png 16 $(BUILD)/recover/layout_full.png
 
 # Continuous integration: sign-off's source checks, the flow as far as it
-# goes, the floorplan and scan check, the early sign-off run, and release
-# 1.1's ECO with its benches, scan shift and equivalence, beside dcmb8's
-# checks, flow through routing and equivalence in a second make. dcmb8's
-# log is printed at the end.
+# goes, the floorplan check, the early sign-off run, and release 1.1's ECO
+# on the recovered layout, with the scan shift of both hand-off netlists,
+# beside dcmb8's checks, flow, equivalence and scan shift of its recovered
+# netlist in a second make. dcmb8's log is printed at the end.
 .PHONY: ci-dcmb ci-dcmb8
 ci:
 	$(MAKE) dcmb8-copy
@@ -263,14 +263,14 @@ ci-dcmb:
 	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) check
-	$(MAKE) scan
-	$(MAKE) check-selftest
 	$(MAKE) early
 	$(MAKE) route
 	$(MAKE) equivalence
 	$(MAKE) eco-copy
 	$(SIGNOFF) run signoff/dcmb_eco.toml --only lock,design,bench --out build/signoff_ci_eco
 	$(MAKE) eco-saturated
+	$(MAKE) scan
+	$(MAKE) check-selftest
 	$(MAKE) eco-bench
 	$(MAKE) eco-scan
 	$(MAKE) equivalence-eco
@@ -281,10 +281,10 @@ ci-dcmb8:
 	$(MAKE) dcmb8-place
 	$(MAKE) dcmb8-check
 	$(MAKE) dcmb8-picture
-	$(MAKE) dcmb8-scan
 	$(MAKE) dcmb8-early
 	$(MAKE) dcmb8-route
 	$(MAKE) dcmb8-equivalence
+	$(MAKE) dcmb8-scan
 
 # Sign-off: the whole flow from a clean build to GDS with the hold ECO and
 # the leakage recovery for dcmb and, in a second make beside it, for dcmb8.

@@ -20,20 +20,20 @@ xprop: $(BUILD)/synth/dcmb.v $(CELL_MODELS)
 	$(call simulate_netlist,xprop_tb,tb/xprop_tb.sv $< $(MACRO_MODELS),$(CELL_MODELS)) > $(CHECKS)/xprop/synth.log 2>&1 || { tail -20 $(CHECKS)/xprop/synth.log; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/xprop/synth.log
 
-# Scan shift through every chain
-$(CHECKS)/scan/dcmb.v: $(BUILD)/place/dcmb.odb
-	@mkdir -p $(@D)
-	DEF=$(BUILD)/place/dcmb.def OUT=$@ $(LAYOUT) checks/write_netlist.tcl > $(@D)/netlist.log 2>&1
+# Scan shift through every chain of the netlist that is handed off, the
+# recovered layout's, with the hold and repair buffers of the later stages
+SCAN_NETLIST := $(BUILD)/recover/dcmb.v
 
-# Chains traced against the listing
-$(CHECKS)/scan/chains.txt: $(CHECKS)/scan/dcmb.v $(BUILD)/place/scan_chains.txt
-	python3 checks/scan_chains.py $< --listing $(BUILD)/place/scan_chains.txt --out $@
+# Chains traced against the placement's listing
+$(CHECKS)/scan/chains.txt: $(BUILD)/recover/checked $(BUILD)/place/scan_chains.txt
+	@mkdir -p $(@D)
+	python3 checks/scan_chains.py $(SCAN_NETLIST) --listing $(BUILD)/place/scan_chains.txt --out $@
 
 # Scan shift simulation of a netlist through its traced chains
 scan_shift = $(call simulate_netlist,scan_tb,tb/scan_tb.sv $(1) $(MACRO_MODELS),$(CELL_MODELS),+chains=$(2))
 
 scan: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
-	$(call scan_shift,$(CHECKS)/scan/dcmb.v,$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
+	$(call scan_shift,$(SCAN_NETLIST),$<) > $(CHECKS)/scan/log.txt 2>&1 || { tail -20 $(CHECKS)/scan/log.txt; exit 1; }
 	@grep ' PASS$$' $(CHECKS)/scan/log.txt
 
 # Starting and placed utilization
@@ -103,14 +103,14 @@ functional-timing-selftest: $(BUILD)/recover/checked
 # not count as the expected failure.
 XPROP_BAD_SED = "/if (axi_rst) begin/,/end else begin/{/busy <= 1'b0;/d}"
 
-check-selftest: $(CHECKS)/scan/dcmb.v $(CHECKS)/scan/chains.txt $(CELL_MODELS)
+check-selftest: $(CHECKS)/scan/chains.txt $(CELL_MODELS)
 	python3 checks/vt_mix.py --selftest
 	python3 checks/utilization.py --selftest
 	python3 checks/leakage.py --selftest
 	python3 checks/scan_chains.py --selftest
 	python3 checks/views.py --selftest
-	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $< > $(CHECKS)/scan/crossed.v
-	! cmp -s $< $(CHECKS)/scan/crossed.v
+	sed 's/scan_in\[2\]/SWAP_MARK/g; s/scan_in\[5\]/scan_in[2]/g; s/SWAP_MARK/scan_in[5]/g' $(SCAN_NETLIST) > $(CHECKS)/scan/crossed.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS)/scan/crossed.v
 	! $(call scan_shift,$(CHECKS)/scan/crossed.v,$(CHECKS)/scan/chains.txt) > $(CHECKS)/scan/crossed.log 2>&1
 	grep '^scan_shift chains=.* mismatches=[1-9][0-9]* FAIL$$' $(CHECKS)/scan/crossed.log
 	$(call rtl_copy,$(CHECKS)/xprop_bad,dcmb_axi.sv,$(XPROP_BAD_SED))

@@ -60,17 +60,15 @@ $(ECO_STAGE)/checked: $(ECO_STAGE)/dcmb.odb signoff/pending
 
 eco-saturated: $(ECO_STAGE)/checked
 
-# Scan shift through every chain of the ECO's layout, new flops included
+# Scan shift through every chain of the ECO's netlist, the one handed off,
+# new flops included
 ECO_SCAN := $(CHECKS)/eco_scan
-$(ECO_SCAN)/dcmb.v: $(ECO_STAGE)/checked
+$(ECO_SCAN)/chains.txt: $(ECO_STAGE)/checked
 	@mkdir -p $(@D)
-	DEF=$(ECO_STAGE)/dcmb.def OUT=$@ $(LAYOUT) checks/write_netlist.tcl > $(@D)/netlist.log 2>&1
-
-$(ECO_SCAN)/chains.txt: $(ECO_SCAN)/dcmb.v
-	python3 checks/scan_chains.py $< --listing $(ECO_STAGE)/scan_chains.txt --out $@
+	python3 checks/scan_chains.py $(ECO_STAGE)/dcmb.v --listing $(ECO_STAGE)/scan_chains.txt --out $@
 
 eco-scan: $(ECO_SCAN)/chains.txt $(CELL_MODELS)
-	$(call scan_shift,$(ECO_SCAN)/dcmb.v,$<) > $(ECO_SCAN)/log.txt 2>&1 || { tail -20 $(ECO_SCAN)/log.txt; exit 1; }
+	$(call scan_shift,$(ECO_STAGE)/dcmb.v,$<) > $(ECO_SCAN)/log.txt 2>&1 || { tail -20 $(ECO_SCAN)/log.txt; exit 1; }
 	@grep ' PASS$$' $(ECO_SCAN)/log.txt
 
 # Vt mix and leakage of release 1.0's layout and of the ECO's
