@@ -61,7 +61,8 @@
       "+test=host_access",
       "+test=group_switch",
       "+test=edges",
-      "+test=interleaved"
+      "+test=interleaved",
+      "+test=reset_race"
     ],
     "timescale": "1ns/1ps"
   },

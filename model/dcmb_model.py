@@ -80,6 +80,10 @@ SLVERR = 2
 INIT_CAUGHT_CYCLES = 24
 POSTED_DONE_CYCLES = 256
 
+# A race command writes only plain storage, so that the two outcomes differ in
+# that register alone.
+RACE_WRITABLE = (ADDR_INIT_WEIGHT, ADDR_WADDR, ADDR_WDATA)
+
 
 class ModelError(Exception):
     pass
@@ -309,6 +313,7 @@ class Model:
         self.dropped = 0
         self.discarded = 0
         self.delivered = 0
+        self.unsettled = set()
         self.beat_tags = None
         self.beats = []
         self.run = None
@@ -430,6 +435,7 @@ class Model:
         """Return (response, effect) for a register write."""
         if strobe != 0xF:
             return SLVERR, None
+        self.unsettled.discard(address)
         if address == ADDR_CTRL:
             if data & 1:
                 if self.beats_since_sync:
@@ -463,6 +469,9 @@ class Model:
     def weight_command(self, operation):
         if operation == 0:
             return OKAY, None
+        if self.unsettled:
+            raise ModelError('weight command while %s depend on which side of a core reset a race write was taken'
+                             % ', '.join('%03x' % address for address in sorted(self.unsettled)))
         channel = (self.waddr >> 12) & 0xF
         group = (self.waddr >> 5) & 0x3F
         branch = self.waddr & 0x1F
@@ -483,6 +492,9 @@ class Model:
         return OKAY, ('init', channel)
 
     def read(self, address):
+        if address in self.unsettled:
+            raise ModelError('read of %03x, whose value depends on which side of a core reset a race write was taken'
+                             % address)
         if address == ADDR_ID:
             return ID_VALUE, OKAY
         if address in (ADDR_CTRL, ADDR_WCMD):
@@ -506,6 +518,50 @@ class Model:
         if ADDR_CHAN_CFG <= address < ADDR_CHAN_CFG + 4 * CHANNELS and address % 4 == 0:
             return self.config[(address - ADDR_CHAN_CFG) // 4].word(), OKAY
         return 0, SLVERR
+
+    # Requests against a reset
+
+    def race_read(self, address):
+        data, response = self.read(address)
+        if response != OKAY:
+            raise ModelError('race request to %03x, which is not answered OKAY' % address)
+        return data
+
+    def race(self, command):
+        """A request offered around a reset, which the block may take before the reset or after it.
+
+        The expected values are for a request taken before the reset takes
+        effect and for one taken after the reset ends. A write taken before a
+        core reset is lost with the reset, so its register is unsettled until
+        written again or reset. A write taken around an AXI reset is carried
+        out either way.
+        """
+        reset, _, _, cycles, request, address = command[1:7]
+        if reset not in ('core', 'axi') or request not in ('read', 'write') or cycles < 8:
+            raise ModelError('race %s %s of %d cycles is not one the bench can run' % (reset, request, cycles))
+        self.settle_posted()
+        if request == 'read':
+            before = self.race_read(address)
+            if reset == 'core':
+                self.core_reset()
+            fill(command, 7, before)
+            fill(command, 8, self.race_read(address))
+            return
+        if address not in RACE_WRITABLE:
+            raise ModelError('race write to %03x, which is not plain storage' % address)
+        before = None
+        if reset == 'core':
+            self.core_reset()
+            before = self.race_read(address)
+        response, _ = self.write(address, command[7], command[8])
+        after = self.race_read(address)
+        if before is None:
+            before = after
+        elif before != after:
+            self.unsettled.add(address)
+        fill(command, 9, response)
+        fill(command, 10, before)
+        fill(command, 11, after)
 
     # Commands
 
@@ -541,6 +597,8 @@ class Model:
             self.core_reset()
         elif name == 'axi_reset':
             pass
+        elif name == 'race':
+            self.race(command)
         else:
             raise ModelError('unknown command %r' % name)
 
@@ -573,6 +631,11 @@ def parse_command(line):
         return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3])]
     if name in ('gap', 'wait', 'ready', 'core_reset', 'axi_reset'):
         return [name, int(fields[1])]
+    if name == 'race':
+        head = [name, fields[1], int(fields[2]), int(fields[3]), int(fields[4]), fields[5], int(fields[6], 16)]
+        if fields[5] == 'read':
+            return head + [int(fields[7], 16), int(fields[8], 16)]
+        return head + [int(fields[7], 16), int(fields[8], 16), int(fields[9]), int(fields[10], 16), int(fields[11], 16)]
     return [name]
 
 
@@ -586,6 +649,11 @@ def format_command(command):
         return '%s %03x %08x %x %d' % tuple(command[:5])
     if name == 'read':
         return 'read %03x %08x %d' % tuple(command[1:4])
+    if name == 'race':
+        head = 'race %s %d %d %d %s %03x' % tuple(command[1:7])
+        if command[5] == 'read':
+            return head + ' %08x %08x' % tuple(command[7:9])
+        return head + ' %08x %x %d %08x %08x' % tuple(command[7:12])
     if len(command) > 1:
         return '%s %d' % (command[0], command[1])
     return name

@@ -276,6 +276,20 @@ class Case:
         self.add('axi_reset', cycles)
         self.time += 2 * cycles
 
+    def race(self, reset, phase, offset, cycles, address, data=None, strobe=0xF):
+        """A read, or a write when data is given, offered offset cycles from the fall of a reset."""
+        if data is None:
+            self.add('race', reset, phase, offset, cycles, 'read', address, None, None)
+        else:
+            self.add('race', reset, phase, offset, cycles, 'write', address, data, strobe, None, None, None)
+            self.time += 16
+        if reset == 'core':
+            self.time += cycles + 24
+            self.queue_end = self.time
+            self.config = [dm.ChannelConfig() for _ in range(dm.CHANNELS)]
+        else:
+            self.time += 2 * cycles + 24
+
     # Output
 
     def write_files(self, directory):
@@ -905,7 +919,41 @@ def interleaved():
     return case
 
 
-CASES = (workload, backpressure, reset_core, reset_axi, host_access, group_switch, edges, interleaved)
+def reset_race():
+    case = Case('reset_race', 11, [
+        'Interface, requests that meet, and specification, clocks, resets and modes: a',
+        'read of CHAN_CFG[5] and, on its own, a write of INIT_WEIGHT offered at every clk',
+        'cycle from 2 before to 8 after rst_n falls, and at every axi_clk cycle from 2',
+        'before to 6 after axi_rst_n falls, with the fall on either phase of axi_clk. No',
+        'request may be taken while its reset is in effect. One taken before the core',
+        'reset ends OKAY with the old value or SLVERR with data 0, and the reset clears',
+        'the write. One taken before the AXI reset ends OKAY or loses its response, and',
+        'the write is carried out. One not taken is held and answered normally after',
+        'the release. Then a short stream of channel 5.'])
+    channel = 5
+    address = dm.ADDR_CHAN_CFG + 4 * channel
+    word = channel_word(0, 7, seg_a=3, seg_b=9, mod_a=1, mod_b=0, mod_c=2)
+    case.ready(100)
+    trial = 0
+    for reset, offsets, cycles in (('core', range(-2, 9), 24), ('axi', range(-2, 7), 12)):
+        for phase in (0, 1):
+            for offset in offsets:
+                if case.config[channel].word() != word:
+                    case.write(address, word)
+                case.race(reset, phase, offset, cycles, address)
+                case.race(reset, phase, offset, cycles, dm.ADDR_INIT_WEIGHT, 0x3C5A0000 + trial)
+                trial += 1
+
+    case.start_channel(channel, 4, 0, seg_a=13, mod_a=1)
+    case.stream(channel, 0x30, range(0, 12))
+    case.sync()
+    case.flush()
+    case.drain()
+    case.read(dm.ADDR_DELIVERED)
+    return case
+
+
+CASES = (workload, backpressure, reset_core, reset_axi, host_access, group_switch, edges, interleaved, reset_race)
 
 
 def main():

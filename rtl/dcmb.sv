@@ -61,18 +61,22 @@ module dcmb #(
 
   // resets
   logic core_rst;
+  logic core_rst_soon;
   logic axi_rst;
+  logic axi_rst_soon;
 
   dcmb_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
-    .rst_sync    (core_rst)
+    .rst_sync    (core_rst),
+    .rst_soon    (core_rst_soon)
   );
 
   dcmb_reset_sync u_axi_reset (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
-    .rst_sync    (axi_rst)
+    .rst_sync    (axi_rst),
+    .rst_soon    (axi_rst_soon)
   );
 
   // register block
@@ -106,6 +110,8 @@ module dcmb #(
     .axi_clk       (axi_clk),
     .axi_rst       (axi_rst),
     .core_rst      (core_rst),
+    .axi_rst_soon  (axi_rst_soon),
+    .core_rst_soon (core_rst_soon),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awprot  (s_axi_awprot),
     .s_axi_awvalid (s_axi_awvalid),

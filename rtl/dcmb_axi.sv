@@ -3,11 +3,17 @@
 // flipping req_toggle with the payload beside it, and the response goes out
 // once ack_toggle has come back equal to req_toggle. The readies rise for a
 // single cycle after the valids have been seen, so AW and W always move
-// together and every ready leaves a register.
+// together and every ready leaves a register. An offer is made only when
+// neither reset is asserted or about to be: core_rst_soon covers the next
+// two clk edges, which is the one axi_clk cycle that the offer lasts, and
+// axi_rst_soon the next axi_clk edge. So no request is taken while the core
+// or the port is in reset.
 module dcmb_axi (
   input  logic        axi_clk,
   input  logic        axi_rst,
   input  logic        core_rst,
+  input  logic        axi_rst_soon,
+  input  logic        core_rst_soon,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic [2:0]  s_axi_awprot,
@@ -67,7 +73,7 @@ module dcmb_axi (
   assign ack_match = ack_toggle == req_toggle;
 
   assign idle = !write_offered && !read_offered && !busy && !s_axi_bvalid && !s_axi_rvalid;
-  assign can_offer = idle && ack_match && !core_rst;
+  assign can_offer = idle && ack_match && !core_rst_soon && !axi_rst_soon;
   assign write_both_valid = s_axi_awvalid && s_axi_wvalid;
   assign write_taken = write_offered && write_both_valid && !axi_rst;
   assign read_taken = read_offered && s_axi_arvalid && !axi_rst;
@@ -152,6 +158,8 @@ module dcmb_axi (
         else $error("write and read offered together");
       assert (!(busy && (s_axi_bvalid || s_axi_rvalid)))
         else $error("response held while a command is in the core");
+      assert (!((write_offered || read_offered) && core_rst))
+        else $error("request offered while the core is in reset");
     end
   end
 

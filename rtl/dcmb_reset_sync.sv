@@ -4,7 +4,8 @@ module dcmb_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_sync
+  output logic rst_sync,
+  output logic rst_soon
 );
 
   logic meta;
@@ -23,5 +24,10 @@ module dcmb_reset_sync #(
   end
 
   assign rst_sync = pipe[STAGES-1];
+
+  // high while the reset is asserted or will be within the next STAGES
+  // edges, so a handshake offered now can be withdrawn before the reset
+  // takes effect
+  assign rst_soon = ~stable || (|pipe);
 
 endmodule

@@ -22,6 +22,16 @@ module dcmb_tb;
   // A ready that must rise within 8 cycles of a release is seen by the 9th edge.
   localparam int RELEASE_READY_EDGES = 9;
 
+  // A reset is in effect from the 5th edge of its own clock after the pin
+  // falls through the 4th edge after it rises, so no AXI transfer may happen
+  // at those edges.
+  localparam longint RESET_EFFECT_EDGE = 5;
+  localparam longint RESET_RELEASE_EDGES = 4;
+
+  // A race request's response comes within this many axi_clk cycles once the
+  // reset has ended
+  localparam int RACE_RESPONSE_EDGES = 64;
+
   // The weight store's clock gate must be closed in the quiet time at the end
   // of a run once this many cycles have passed. A run's last weight write comes
   // at most 23 cycles after its last output (cycle 45 of the carrier's slot
@@ -51,6 +61,7 @@ module dcmb_tb;
     logic [31:0] line;
     logic [31:0] data;
     logic [1:0]  response;
+    logic        error_allowed;
   } response_t;
 
   // clocks and resets
@@ -171,6 +182,29 @@ module dcmb_tb;
   bit r_held = 1'b0;
   logic [33:0] r_held_value = '0;
 
+  // Edges are numbered by the clock generator before it drives them, so every
+  // process at an edge sees its number. A pin's fall and rise are recorded as
+  // the last edge before them, and the power-on reset falls before edge 1.
+  longint clk_edge_number = 0;
+  longint axi_edge_number = 0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = -1;
+  longint axi_fall_edge = 0;
+  longint axi_rise_edge = -1;
+
+  // race command: the responses due for a request taken before its reset takes
+  // effect (write_staged, read_staged) and after the reset has ended
+  bit race_open = 1'b0;
+  bit race_core = 1'b0;
+  bit race_released = 1'b0;
+  bit race_taken = 1'b0;
+  bit race_taken_late = 1'b0;
+  longint race_taken_edge = 0;
+  response_t write_late = '0;
+  response_t read_late = '0;
+  int races_early = 0;
+  int races_late = 0;
+
   // reset tracking
   int core_low_edges = 0;
   int core_high_edges = 0;
@@ -228,6 +262,29 @@ module dcmb_tb;
     end
   endfunction
 
+  function automatic bit reset_in_effect(input longint position, input longint fall, input longint rise);
+    return position >= fall + RESET_EFFECT_EDGE && (rise < fall || position <= rise + RESET_RELEASE_EDGES);
+  endfunction
+
+  function automatic string edge_text(input longint position, input longint fall, input longint rise,
+                                      input string clock, input string pin);
+    if (rise < fall) begin
+      return $sformatf("%s edge %0d after %s fell", clock, position - fall, pin);
+    end
+    return $sformatf("%s edge %0d after %s rose", clock, position - rise, pin);
+  endfunction
+
+  // A race request is late when it is taken after its reset has ended.
+  function automatic bit race_late();
+    if (!race_open || !race_released) begin
+      return 1'b0;
+    end
+    if (race_core) begin
+      return clk_edge_number > core_rise_edge + RESET_RELEASE_EDGES;
+    end
+    return axi_edge_number > axi_rise_edge + RESET_RELEASE_EDGES;
+  endfunction
+
   function automatic bit fft_idle();
     return fft_queue.size() == 0 && !fft_valid && fft_gap_left == 0;
   endfunction
@@ -237,6 +294,10 @@ module dcmb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      clk_edge_number++;
+      if (!axi_clk) begin
+        axi_edge_number++;
+      end
       clk = 1'b1;
       axi_clk = ~axi_clk;
       #(period_ns / 2.0);
@@ -455,6 +516,18 @@ module dcmb_tb;
     w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
     ar_taken = s_axi_arvalid && s_axi_arready === 1'b1;
 
+    // No transfer while the logic behind the port is in reset
+    if (aw_taken || w_taken || ar_taken) begin
+      if (reset_in_effect(clk_edge_number, core_fall_edge, core_rise_edge)) begin
+        fail($sformatf("AXI transfer (AW %b W %b AR %b) at %s, with the core reset in effect",
+                       aw_taken, w_taken, ar_taken, edge_text(clk_edge_number, core_fall_edge, core_rise_edge, "clk", "rst_n")));
+      end
+      if (reset_in_effect(axi_edge_number, axi_fall_edge, axi_rise_edge)) begin
+        fail($sformatf("AXI transfer (AW %b W %b AR %b) at %s, with the AXI port's reset in effect",
+                       aw_taken, w_taken, ar_taken, edge_text(axi_edge_number, axi_fall_edge, axi_rise_edge, "axi_clk", "axi_rst_n")));
+      end
+    end
+
     // A reset at the pin cancels every request that has not been answered.
     if (!axi_rst_n) begin
       axi_low_edges++;
@@ -511,7 +584,7 @@ module dcmb_tb;
       end else begin
         due = write_responses_due.pop_front();
         responses_checked++;
-        if (s_axi_bresp !== due.response) begin
+        if (s_axi_bresp !== due.response && !(due.error_allowed && s_axi_bresp === 2'b10)) begin
           fail($sformatf("write of stimulus line %0d: expected response %0d, got %0d",
                          due.line, due.response, s_axi_bresp));
         end
@@ -525,7 +598,8 @@ module dcmb_tb;
       end else begin
         due = read_responses_due.pop_front();
         responses_checked++;
-        if (s_axi_rresp !== due.response || s_axi_rdata !== due.data) begin
+        if ((s_axi_rresp !== due.response || s_axi_rdata !== due.data) &&
+            !(due.error_allowed && s_axi_rresp === 2'b10 && s_axi_rdata === '0)) begin
           fail($sformatf("read of stimulus line %0d: expected data %h response %0d, got data %h response %0d",
                          due.line, due.data, due.response, s_axi_rdata, s_axi_rresp));
         end
@@ -540,15 +614,20 @@ module dcmb_tb;
     if ((aw_taken || ar_taken) && write_responses_due.size() + read_responses_due.size() > 0) begin
       fail("request taken while an earlier response was still due");
     end
+    if (race_open && (aw_taken || ar_taken)) begin
+      race_taken = 1'b1;
+      race_taken_late = race_late();
+      race_taken_edge = race_core ? clk_edge_number : axi_edge_number;
+    end
     if (aw_taken && w_taken) begin
       axi_transfers++;
       writes_accepted++;
-      write_responses_due.push_back(write_staged);
+      write_responses_due.push_back(race_open && race_taken_late ? write_late : write_staged);
     end
     if (ar_taken) begin
       axi_transfers++;
       reads_accepted++;
-      read_responses_due.push_back(read_staged);
+      read_responses_due.push_back(race_open && race_taken_late ? read_late : read_staged);
     end
   end
 
@@ -587,7 +666,7 @@ module dcmb_tb;
     accepted_before = writes_accepted;
     release_bound = release_bound && release_cycle == cycle_count;
     order = release_cycle == cycle_count ? 0 : int'(next_random(skew_random_state) % 4);
-    write_staged = '{line: line_number, data: data, response: response};
+    write_staged = '{line: line_number, data: data, response: response, error_allowed: 1'b0};
     edges = 0;
 
     // Offer the address or the data one cycle early in a quarter of the writes each.
@@ -628,7 +707,7 @@ module dcmb_tb;
 
     accepted_before = reads_accepted;
     release_bound = release_bound && release_cycle == cycle_count;
-    read_staged = '{line: line_number, data: data, response: response};
+    read_staged = '{line: line_number, data: data, response: response, error_allowed: 1'b0};
     edges = 0;
 
     s_axi_araddr = address;
@@ -653,6 +732,7 @@ module dcmb_tb;
     end
     fft_queue.delete();
     fft_flush_requests++;
+    core_fall_edge = clk_edge_number;
     rst_n = 1'b0;
     foreach (channel_enabled[chan]) begin
       channel_enabled[chan] = 1'b0;
@@ -660,6 +740,7 @@ module dcmb_tb;
     input_beats = 0;
     due_outputs = 0;
     wait_cycles(cycles);
+    core_rise_edge = clk_edge_number;
     rst_n = 1'b1;
     phase_requests++;
     release_cycle = cycle_count;
@@ -673,13 +754,141 @@ module dcmb_tb;
       fail($sformatf("axi_reset of %0d cycles is shorter than the 8 that the interface requires", cycles));
     end
     release_bound = write_responses_due.size() + read_responses_due.size() == 0;
+    axi_fall_edge = axi_edge_number;
     axi_rst_n = 1'b0;
     holding = 1'b1;
     edges = 0;
     repeat (cycles) wait_axi_edge(edges);
     holding = 1'b0;
+    axi_rise_edge = axi_edge_number;
     axi_rst_n = 1'b1;
     release_cycle = cycle_count;
+  endtask
+
+  task automatic next_quarter();
+    @(posedge clk);
+    step_to_quarter();
+  endtask
+
+  // One request against one reset. The offset of the request from the fall
+  // and the reset's length are in cycles of the reset's own clock, and the
+  // fall comes phase clk cycles after a rising edge of axi_clk.
+  task automatic race(input bit core, input int phase, input int offset, input int cycles,
+                      input bit write, input logic [11:0] address, input logic [31:0] data,
+                      input logic [3:0] strobe, input logic [1:0] response,
+                      input logic [31:0] early_data, input logic [31:0] late_data);
+    int scale;
+    int lead;
+    int delay;
+    int edges;
+    string taken_at;
+
+    if (cycles < 8) begin
+      fail($sformatf("race reset of %0d cycles is shorter than the 8 that the interface requires", cycles));
+    end
+    if (phase != 0 && phase != 1) begin
+      fail($sformatf("race phase %0d is not 0 or 1", phase));
+    end
+    if (write_responses_due.size() + read_responses_due.size() != 0) begin
+      fail("race started with a response still due");
+    end
+    scale = core ? 1 : 2;
+    lead = offset < 0 ? -offset * scale : 0;
+    delay = offset > 0 ? offset * scale : 0;
+
+    // Both resets must be over for 8 axi_clk cycles, the time the port may
+    // take to offer again, so that only this race's reset decides.
+    holding = 1'b1;
+    while (clk_edge_number < core_rise_edge + longint'(2 * RELEASE_READY_EDGES) ||
+           axi_edge_number < axi_rise_edge + longint'(RELEASE_READY_EDGES)) begin
+      next_quarter();
+    end
+
+    // axi_clk is high in the clk cycle that follows its rising edge
+    do begin
+      next_quarter();
+    end while ((axi_clk === 1'b1) != ((phase + lead) % 2 == 0));
+
+    write_staged = '{line: line_number, data: '0, response: response, error_allowed: core};
+    write_late = '{line: line_number, data: '0, response: response, error_allowed: 1'b0};
+    read_staged = '{line: line_number, data: early_data, response: 2'b00, error_allowed: core};
+    read_late = '{line: line_number, data: late_data, response: 2'b00, error_allowed: 1'b0};
+    race_core = core;
+    race_released = 1'b0;
+    race_taken = 1'b0;
+    race_taken_late = 1'b0;
+    race_open = 1'b1;
+
+    fork
+      begin
+        repeat (lead) next_quarter();
+        if (core) begin
+          core_reset(cycles);
+        end else begin
+          axi_reset(cycles);
+        end
+        race_released = 1'b1;
+      end
+      begin
+        repeat (delay) next_quarter();
+        if (write) begin
+          s_axi_awaddr = address;
+          s_axi_wdata = data;
+          s_axi_wstrb = strobe;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = address;
+          s_axi_arvalid = 1'b1;
+        end
+        edges = 0;
+        while (!race_taken && !failed) begin
+          @(posedge axi_clk);
+          step_to_quarter();
+          if (race_released && !race_taken) begin
+            edges++;
+            if (edges >= RELEASE_READY_EDGES) begin
+              fail("a request held through a reset was not taken within 8 axi_clk cycles after the release");
+            end
+          end
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    join
+    race_open = 1'b0;
+    if (race_taken_late) begin
+      taken_at = $sformatf("%s edge %0d after %s rose", core ? "clk" : "axi_clk",
+                           race_taken_edge - (core ? core_rise_edge : axi_rise_edge), core ? "rst_n" : "axi_rst_n");
+    end else begin
+      taken_at = $sformatf("%s edge %0d from %s falling", core ? "clk" : "axi_clk",
+                           race_taken_edge - (core ? core_fall_edge : axi_fall_edge), core ? "rst_n" : "axi_rst_n");
+    end
+
+    // Every request taken is answered once, unless an AXI reset discarded it.
+    edges = 0;
+    while (write_responses_due.size() + read_responses_due.size() != 0 && !failed) begin
+      @(posedge axi_clk);
+      step_to_quarter();
+      edges++;
+      if (edges > RACE_RESPONSE_EDGES) begin
+        fail($sformatf("no response %0d axi_clk cycles after a reset ended, to a request taken at %s",
+                       RACE_RESPONSE_EDGES, taken_at));
+      end
+    end
+    if (race_taken_late) begin
+      races_late++;
+    end else begin
+      races_early++;
+    end
+    $display("line %0d: %s taken at %s", line_number, write ? "write" : "read", taken_at);
+
+    // A write taken before a core reset is lost with the reset, one taken after it stays.
+    if (write) begin
+      axi_read(address, race_taken_late ? late_data : early_data, 2'b00);
+    end
+    holding = 1'b0;
   endtask
 
   task automatic load_expected(input string path);
@@ -737,6 +946,11 @@ module dcmb_tb;
     int beats;
     logic [12:0] carrier;
     real rate;
+    string reset_name;
+    string request;
+    int phase;
+    int offset;
+    logic [31:0] fields [6];
 
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", case_dir));
@@ -761,6 +975,8 @@ module dcmb_tb;
     repeat (POWER_ON_RESET_CYCLES) @(posedge clk);
     @(posedge axi_clk);
     step_to_quarter();
+    core_rise_edge = clk_edge_number;
+    axi_rise_edge = axi_edge_number;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     release_cycle = cycle_count;
@@ -867,6 +1083,32 @@ module dcmb_tb;
         "measure": begin
           measure_requested = 1'b1;
         end
+        "race": begin
+          // Each form is scanned with exactly its own fields, because a
+          // simulator may return -1 instead of a count when the text runs out.
+          count = $sscanf(text, "%s %s %d %d %d %s", word, reset_name, phase, offset, number, request);
+          if (count != 6 || (reset_name != "core" && reset_name != "axi")) begin
+            fail("race needs core or axi, P, K and N");
+          end else if (request == "read") begin
+            if ($sscanf(text, "%s %s %d %d %d %s %h %h %h", word, reset_name, phase, offset, number, request,
+                        fields[0], fields[1], fields[2]) != 9) begin
+              fail("race read needs A D0 D1");
+            end else begin
+              race(reset_name == "core", phase, offset, number, 1'b0, fields[0][11:0], '0, '0, 2'b00,
+                   fields[1], fields[2]);
+            end
+          end else if (request == "write") begin
+            if ($sscanf(text, "%s %s %d %d %d %s %h %h %h %h %h %h", word, reset_name, phase, offset, number,
+                        request, fields[0], fields[1], fields[2], fields[3], fields[4], fields[5]) != 12) begin
+              fail("race write needs A D M R D0 D1");
+            end else begin
+              race(reset_name == "core", phase, offset, number, 1'b1, fields[0][11:0], fields[1], fields[2][3:0],
+                   fields[3][1:0], fields[4], fields[5]);
+            end
+          end else begin
+            fail($sformatf("race request '%s' is not read or write", request));
+          end
+        end
         default: begin
           fail($sformatf("unknown command '%s'", word));
         end
@@ -921,6 +1163,10 @@ module dcmb_tb;
     if (!failed) begin
       $display("test %s: %0d outputs, %0d register responses, %0d beats in %0d clk cycles",
                test_name, outputs_received, responses_checked, beats_taken, cycle_count);
+      if (races_early + races_late > 0) begin
+        $display("test %s: %0d race requests taken before their reset took effect, %0d after it ended",
+                 test_name, races_early, races_late);
+      end
 `ifdef RTL_HIERARCHY
       $display("test %s: weight store clock gate closed for the last %0d idle cycles", test_name, QUIET_CYCLES - STORE_IDLE_CYCLES);
       $display("test %s: lane and weight store clock gates open in %0d core reset cycles", test_name, gate_reset_cycles);

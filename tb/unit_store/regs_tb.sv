@@ -44,7 +44,9 @@ module regs_tb;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
   logic rst;
+  logic rst_soon;
   logic axi_rst;
+  logic axi_rst_soon;
 
   logic [11:0] s_axi_awaddr = '0;
   logic [2:0] s_axi_awprot = '0;
@@ -95,19 +97,22 @@ module regs_tb;
   dcmb_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
-    .rst_sync    (rst)
+    .rst_sync    (rst),
+    .rst_soon    (rst_soon)
   );
 
   dcmb_reset_sync u_axi_reset (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
-    .rst_sync    (axi_rst)
+    .rst_sync    (axi_rst),
+    .rst_soon    (axi_rst_soon)
   );
 
   dcmb_axi u_axi (
-    .axi_clk  (axi_clk),
-    .axi_rst  (axi_rst),
-    .core_rst (rst),
+    .axi_clk       (axi_clk),
+    .axi_rst       (axi_rst),
+    .core_rst      (rst),
+    .core_rst_soon (rst_soon),
     .*
   );
 
