@@ -147,8 +147,14 @@ proc nearest_driver {nets inst} {
   }
   return $best
 }
-set reset [nearest_driver [dict get $reset_nets 1] [register {u_regs.decode_valid$_DFF_P_}]]
-puts "eco: core reset tapped at [$reset getName], one of [llength [dict get $reset_nets 1]] nets"
+set reset_tap [nearest_driver [dict get $reset_nets 1] [register {u_regs.decode_valid$_DFF_P_}]]
+puts "eco: core reset tapped at [$reset_tap getName], one of [llength [dict get $reset_nets 1]] nets"
+
+# The 21 new reset loads hang on a buffer of their own. The tapped net is
+# dont_touch in the repairs below, and with them on it a weak repair
+# buffer driving it broke the slew limit.
+gate reset BUFx4 [list A $reset_tap Y [new_net reset]]
+set reset [new_net reset]
 
 # Clamp of the combined value
 # saturate() clamps a part when bits 23:15 are not all equal. The inverted

@@ -11,7 +11,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/scan_swap.tcl
 
 # Global placement
+# The strips' blockages only thin global placement out. They are removed
+# before legalization, which would otherwise refuse the taps under them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_blockages {}
+foreach strip $placement_strips {
+  lassign [lmap value $strip {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $placement_strip_density
+  lappend strip_blockages $blockage
+}
 global_placement -timing_driven -density $place_density
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains
 source flow/scan_stitch.tcl

@@ -46,6 +46,13 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
+# Hold repair sizes its buffers for delay alone. On dcmb one of them drove
+# the write address of all four buffer macros at 375 ps of slew after
+# routing, over the 320 ps limit, so the design is repaired again with a
+# slew margin for what routing adds.
+if {$route_hold_slew_margin ne {}} {
+  repair_design -slew_margin $route_hold_slew_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

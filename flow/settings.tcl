@@ -91,6 +91,13 @@ set grid_halo 0.54
 
 # Placement
 set place_density 0.70
+# Strips of the band along both macro rows under pairs 0 and 1, filled to
+# 40% at most in global placement (x0 y0 x1 y1 in um). The store's read
+# multiplexers and the lanes' weight selection meet there, and with them
+# full the global route kept up to 12 horizontal tracks over the adjusted
+# capacity beside the rows' edges at x = 175 to 197 um.
+set placement_strips {{160 88 204 98} {160 122 204 132}}
+set placement_strip_density 40
 set setup_margin 0
 set hold_margin 5
 
@@ -130,6 +137,8 @@ set route_setup_margin 10
 # corner, and detailed routing read a buffer macro's write data 12 ps
 # worse than its global route.
 set route_hold_margin 15
+# Slew margin, in percent, of the design repair after hold repair
+set route_hold_slew_margin 20
 set route_slack_floor -36
 set route_time_limit 3000
 

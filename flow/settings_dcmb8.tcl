@@ -22,3 +22,12 @@ set output_pattern u_dcmb.u_output.*
 # M1.
 set route_pin_layers M2-M3
 set route_upper_layers M4-M7
+
+# Placement
+# The one-row floorplan routes without thinned strips
+set placement_strips {}
+
+# Routing after hold repair
+# dcmb8's route met the slew limit without the second design repair,
+# which is left out
+set route_hold_slew_margin {}
