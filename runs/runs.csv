@@ -89,3 +89,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 038-dcmb8-mutants-2,2026-12-23,working tree on c935268,signoff --only bench mutants coverage of a scratch copy with the released check (survivor 17 caught; only 108 left),,,,,,,
 039-dcmb8-signoff,2026-12-23,82d12ac,signoff --record of dcmb8 on the recovered layout (SIGNOFF PASS dcmb8),33.3,0.0,10.7,0,0,,57789
 040-release-1.2,2026-12-23,1f457eb,signoff --release of releases 1.0 1.1 and 1.2 (SIGNOFF PASS dcmb dcmb_eco and dcmb8),33.3,0.0,10.7,0,0,,57789
+041-dcmb8-reset,2026-12-23,working tree on 0537758,signoff --record of dcmb8 with the AXI reset mend (SIGNOFF PASS dcmb8),9.1,0.0,9.8,0,0,,57559
+041-dcmb-route-1,2026-12-23,working tree on 0537758,route stage of dcmb with the AXI reset mend: no detailed route (12 tracks over after hold repair),17.8,,,12,,,
+041-dcmb-route-2,2026-12-23,scratch copy of the working tree,route stage with routability-driven global placement at 4 threads (7 tracks over),0.0,,,7,,,
+041-dcmb-route-3,2026-12-23,scratch copy of the working tree,route stage with strips x 168 to 200 um at 50% at 4 threads (1 track over),1.7,,,1,,,
+041-dcmb-route-3b,2026-12-23,scratch copy of the working tree,route stage with strips x 160 to 200 um at 50% at 4 threads (no overflow; 3042 buffers in the last hold repair),0.7,,,0,,,
+041-dcmb-route-4,2026-12-23,scratch copy of the working tree,route stage with strips x 160 to 204 um at 40% at 4 threads (no overflow; 2 hold buffers over the slew limit after detailed routing),1.9,,,0,,,
+042-dcmb-reset,2026-12-23,working tree on 60ba6be,signoff --record of dcmb (release 1.0) with the AXI reset mend (SIGNOFF PASS dcmb),19.6,0.0,1.0,0,0,,92371
+043-eco-reset,2026-12-23,working tree on 60ba6be,signoff --record of release 1.1's ECO with the AXI reset mend (SIGNOFF PASS dcmb_eco),19.2,0.0,0.9,0,0,,92521
