@@ -55,12 +55,13 @@ with it.
        clock pin that the helper chose as the reference at that corner,
        as sign-off does with one corner loaded, so a top needs no helper.
        The written files carry no comments: the reasons for the exceptions
-       are in the constraints above. Read back at SS on the recovered
-       layout of commit 95226bd (run 024) with the flow's parasitics
+       are in the constraints above. Read back at SS on an earlier
+       recovered layout (run 024) with the flow's parasitics
        (flow/sdc_readback.tcl), the resolved functional file and the
-       original gave the same worst setup and hold slack (16.8 and
-       25.6 ps) and the same slack on a path from ``fft_data[5]``
-       (30.6 ps). The fast and shift files were not read back.
+       original gave the same worst setup and hold slack and the same
+       slack on a path from ``fft_data[5]``. The files of the current
+       layouts (runs 041 to 043), and the fast and shift files, were not
+       read back.
    * - ``views.txt``
      - The comparison of the two timing models
    * - ``vt_mix.txt``
@@ -75,7 +76,7 @@ Release 1.1 differs from release 1.0 only by the SATURATED register
 order, outline and the placement of every release 1.0 cell are unchanged,
 and the clock tree gains the 18 new flops as sinks on existing leaves.
 Seventeen of them join scan chain 2, which grows to 1,391 flops, and one
-joins chain 3. The chain order of release 1.1 is written to
+joins chain 4. The chain order of release 1.1 is written to
 ``build/flow/eco_saturated/scan_chains.txt``. A top that takes release 1.1
 needs its new views, since the netlist, SPEF, GDS and timing models all
 change.
@@ -93,8 +94,8 @@ takes about 110 cycles. ``make dcmb8-handoff`` writes its views into
 those of the table above, named ``dcmb8.gds``, ``dcmb8.lef``,
 ``dcmb8_slow.lib``, ``dcmb8_fast.lib``, ``dcmb8.v`` and ``dcmb8.spef``,
 with the same constraint files, since the constraints are shared. In its
-timing models the smallest clock-to-output is 303.6 ps at SS and
-184.5 ps at FF.
+timing models the smallest clock-to-output is 299.1 ps at SS and
+171.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -113,23 +114,27 @@ timing models the smallest clock-to-output is 303.6 ps at SS and
        x = 14.4 um, VSS from x = 10.8 um on M9). Sign-off's drop assumes
        each M9 strap fed every 50 um on four rows from y = 9 um
    * - ``clk`` tree (make dcmb8-clock-tree)
-     - 12,944 sinks; insertion 234.7 / 245.3 / 274.3 ps at SS (skew
-       39.5 ps) and 135.7 / 147.0 / 165.9 ps at FF (skew 30.3 ps)
+     - 12,944 sinks; insertion 220.1 / 233.8 / 259.8 ps at SS (skew
+       39.8 ps) and 127.4 / 138.7 / 157.3 ps at FF (skew 29.9 ps)
    * - ``axi_clk`` tree
-     - 96 sinks; 262.9 ps mean at SS, 147.7 ps at FF (skew 1.8 ps)
+     - 96 sinks; 244.5 ps mean at SS, 138.0 ps at FF (skew 1.4 and
+       1.7 ps)
    * - Scan
      - 16 chains on the same ports, stitched by location: chains 0 to 14
        of 862 or 863 ``clk`` flops and chain 15 of the 96 AXI flops; the
        order is in ``build/flow8/place/scan_chains.txt``
    * - Vt mix and leakage at TT
-     - SLVT 0.6%, RVT 97.3%, LVT 2.1% after recovery (1.5%, 93.7%, 4.8%
-       before); cell leakage 19.5 uW (27.2 before), 1,050.7 uW with the
+     - SLVT 0.8%, RVT 97.1%, LVT 2.1% after recovery (3.4%, 90.8%, 5.8%
+       before); cell leakage 22.6 uW (46.2 before), 1,053.8 uW with the
        macros
 
 The known limits of release 1.0 below hold for ``dcmb8`` too, with its
-own figures: hold at FF is 10.7 ps at a scan input of the weight store's
-write data registers, and the layout tool's functional reading leaves no
-end between registers under 10 ps (runs/dcmb8.rst, run 038).
+own figures: hold at FF is 9.8 ps from ``fft_chan[2]`` and setup at SS
+9.1 ps from ``fft_carrier[0]``, both at their capture registers. The
+layout tool's functional reading with sign-off's parasitics puts four
+ends between registers under 10 ps, the worst 4.7 ps at
+``u_dcmb.g_lane[0].u_lane.stage_b_real[33]``, each with 47.5 ps or more
+of setup in the same reading (run 041).
 
 Outline, pins and supplies
 --------------------------
@@ -156,8 +161,8 @@ two are timed as synchronous, so the top must deliver both clocks with
 their edges aligned at the block's pins within the uncertainty of the
 constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
 ``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
-parasitics (``make clock-tree``, run 026 on the layout of a7dc186, the same figures as run 024), the late arrival at the
-register and macro clock pins is:
+parasitics (``make clock-tree`` on the layout of run 042), the late
+arrival at the register and macro clock pins is:
 
 .. list-table::
    :header-rows: 1
@@ -168,22 +173,22 @@ register and macro clock pins is:
      - Skew
    * - ``clk``, SS
      - 20,632
-     - 328.7 / 342.7 / 374.8 ps
-     - 46.1 ps
+     - 304.7 / 317.7 / 360.0 ps
+     - 55.4 ps
    * - ``clk``, FF
      - 20,632
-     - 203.6 / 215.0 / 238.6 ps
-     - 35.0 ps
+     - 185.1 / 198.9 / 230.6 ps
+     - 45.5 ps
    * - ``axi_clk``, SS
      - 96
-     - 409.3 / 410.2 / 410.9 ps
-     - 1.7 ps
+     - 368.0 / 369.1 / 370.0 ps
+     - 2.0 ps
    * - ``axi_clk``, FF
      - 96
-     - 229.1 / 230.1 / 230.9 ps
-     - 1.8 ps
+     - 206.6 / 207.6 / 208.5 ps
+     - 1.9 ps
 
-``axi_clk`` has 18 buffers ahead of its tree so that its registers meet
+``axi_clk`` has 15 buffers ahead of its tree so that its registers meet
 ``clk``'s mean arrival at the fast corner, where hold between the two
 is decided; at the slow corner they arrive later than ``clk``'s. The top
 balances the two clocks at the pins, not inside the block.
@@ -219,47 +224,57 @@ Known limits
   either way at SS and FF, and power, IR drop and leakage rest on that
   typical view, so those figures are estimates.
 - The timing models are written by the layout tool from the block's own
-  constraints. In the models the smallest clock-to-output is 417.1 ps at
-  SS and 249.4 ps at FF, and the minimum period of ``clk`` is 715.6 ps
-  and 423.3 ps (run 024, layout of 95226bd; runs 026 and 027 read the
-  same clock-to-output on the layout of a7dc186 and its rebuild). A top that
+  constraints. In the models the smallest clock-to-output is 389.2 ps at
+  SS and 233.1 ps at FF, and the minimum period of ``clk`` is 732.9 ps
+  and 426.3 ps (release 1.0's views of the layout of run 042; release
+  1.1's give 389.4 and 233.2 ps and the same minimum periods). At SS that
+  minimum period is 0.5 ps longer than the clock's period, while sign-off
+  reads 19.6 ps of setup slack. The models are written under the
+  functional constraints with the flow's own extraction, so they take the
+  full adders' conditional arcs described below, and a top that times
+  the block from the slow model reads a setup miss of 0.5 ps on ``clk``.
+  A top that
   drives an input with less than the minimum input delay of the
   constraints, or delivers the clocks with more skew between the pins
   than the 10 ps of hold uncertainty, should time the block flat with the
   SPEF rather than trust the models for hold.
 - Timed flat, the block's internal timing depends on which arcs of the
   kit's full adder (FAx1) the timer takes. Sign-off reads the block's
-  worst hold at FF as 6.5 ps, from ``scan_in[3]`` to the head of scan
-  chain 3, its worst output hold as 45.8 ps, and between its own
-  registers and macros 9.5 ps (``u_input.buf_data[57]`` to lane 1's low
-  buffer macro); its worst setup at SS is 21.0 ps (run 026, commit
-  a7dc186). The layout tool's timer, under the functional constraints,
-  whose case analysis holds ``scan_en`` at 0, takes the full adders'
-  conditional arcs, several of which have negative delay at FF, and then
-  reads less on the ends of bits 33 to 36 of the lanes' sample stage
-  (``stage_b_real``, ``stage_b_imag``). With sign-off's parasitics
-  (``make functional-timing``) it reads hold at FF of 7.4 ps at
-  ``g_lane[1].u_lane.stage_b_real[34]``, with 4 ends between registers
-  under 10 ps, and setup at SS of 17.3 ps; with the hand-off SPEF, hold of
-  8.8 ps (one end under 10 ps, lane 1's low buffer macro pin
-  ``wdata_in[57]``) and setup of 17.0 ps. The flow repairs setup in that
-  reading as well, the leakage recovery keeps it above its floor, and
-  the hold ECO puts a buffer in front of fifteen of those ends (runs 024
-  and 026). Of the four ends still under 10 ps, three carry such a buffer
-  and one has none, since a buffer costs 30 to 40 ps of setup there in
-  the same reading (a buffer on that end set the block's worst setup at
-  7.5 ps). All of these
+  worst hold at FF as 1.0 ps, from ``fft_data[61]`` to its capture
+  register (nine FFT data inputs read 1.0 to 2.0 ps), its worst output
+  hold as 42.9 ps, and between its own registers and macros 9.0 ps
+  (``u_input.buf_data[23]`` to lane 1's low buffer macro); its worst
+  setup at SS is 19.6 ps (run 042). The layout tool's timer, under the
+  functional constraints, whose case analysis holds ``scan_en`` at 0,
+  takes the full adders' conditional arcs, several of which have negative
+  delay at FF, and then reads less on the ends of bits 33 to 36 of the
+  lanes' sample stage (``stage_b_real``, ``stage_b_imag``,
+  ``stage_b_power``). With sign-off's parasitics
+  (``make functional-timing``) it reads hold at FF of 6.3 ps at
+  ``g_lane[1].u_lane.stage_b_imag[72]``, with 8 ends between registers
+  and macros under 10 ps, and setup at SS of 6.6 ps.
+  It was not run with the hand-off SPEF on this layout. The flow repairs
+  setup in that reading as well, but with its own extraction the reading
+  stays at -0.46 ps of setup before and after the leakage recovery, which
+  is where the models' minimum period comes from. The hold ECO puts a
+  buffer in front of fifteen of those ends (runs 024 and 026). That list was drawn up on an earlier layout, and of
+  the eight ends now under 10 ps only
+  ``g_lane[1].u_lane.stage_b_imag[33]`` carries such a buffer, although
+  each has 66 ps or more of setup in the same reading. All of these
   readings are positive, but a top whose flat timing reads hold a few
   picoseconds worse than the block alone, and takes the conditional
-  arcs, would see those ends miss first. They are, with their setup in
-  the same reading:
+  arcs, would see those ends miss first among the block's own paths.
+  They are, with their setup in the same reading:
 
   .. code-block:: text
 
-     g_lane[1].u_lane.stage_b_real[34]   hold 7.4 ps   setup 51.7 ps
-     g_lane[0].u_lane.stage_b_imag[34]   hold 8.9 ps   setup 31.8 ps (buffered)
-     g_lane[0].u_lane.stage_b_imag[33]   hold 9.0 ps   setup 46.0 ps (buffered)
-     g_lane[0].u_lane.stage_b_imag[35]   hold 9.6 ps   setup 26.8 ps (buffered)
+     g_lane[1].u_lane.stage_b_imag[72]                    hold 6.3 ps   setup 166.2 ps
+     g_lane[1].u_lane.stage_b_imag[33]                    hold 7.5 ps   setup 105.2 ps
+     g_lane[0].u_lane.stage_b_power[34]                   hold 8.3 ps   setup 73.7 ps
+     g_lane[1].u_lane.stage_b_power[34]                   hold 8.4 ps   setup 83.3 ps
+     g_lane[0].u_lane.stage_b_real[33]                    hold 8.9 ps   setup 90.5 ps
+     g_lane[1].u_lane.stage_b_imag[34]                    hold 9.0 ps   setup 72.6 ps
+     g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[23]   hold 9.0 ps   setup 435.6 ps
+     g_lane[0].u_lane.stage_b_power[33]                   hold 9.8 ps   setup 66.2 ps
 
-  (run 026, commit a7dc186; the release run 027 of commit 67e46b9 read
-  the same four ends and figures).
+  (run 042; release 1.1's layout was not read this way).
