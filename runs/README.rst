@@ -27,3 +27,5 @@ Run 039 is the first whole sign-off of ``dcmb8`` (SIGNOFF PASS dcmb8), whose fig
 Run 040 is the release run of releases 1.0, 1.1 and 1.2 together (commit 1f457eb).
 
 Runs 041 to 043 laid out and signed off the three releases again with the AXI port's reset mend (``041-reset-mend.rst``). The new synthesis gave ``dcmb`` a new placement, whose global route needed thinned strips along both macro rows, a design repair after the route's hold repair, and a buffer of its own for the SATURATED ECO's reset loads. Their figures are the records in ``signoff.csv``.
+
+Run 044 is the release run of the three releases with the mend (commit 48ef606).

@@ -97,3 +97,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041-dcmb-route-4,2026-12-23,scratch copy of the working tree,route stage with strips x 160 to 204 um at 40% at 4 threads (no overflow; 2 hold buffers over the slew limit after detailed routing),1.9,,,0,,,
 042-dcmb-reset,2026-12-23,working tree on 60ba6be,signoff --record of dcmb (release 1.0) with the AXI reset mend (SIGNOFF PASS dcmb),19.6,0.0,1.0,0,0,,92371
 043-eco-reset,2026-12-23,working tree on 60ba6be,signoff --record of release 1.1's ECO with the AXI reset mend (SIGNOFF PASS dcmb_eco),19.2,0.0,0.9,0,0,,92521
+044-release-reset-mend,2026-12-24,48ef606,signoff --release of releases 1.0 1.1 and 1.2 with the AXI reset mend (SIGNOFF PASS dcmb dcmb_eco and dcmb8),19.6,0.0,1.0,0,0,,92371
