@@ -98,3 +98,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 042-dcmb-reset,2026-12-23,working tree on 60ba6be,signoff --record of dcmb (release 1.0) with the AXI reset mend (SIGNOFF PASS dcmb),19.6,0.0,1.0,0,0,,92371
 043-eco-reset,2026-12-23,working tree on 60ba6be,signoff --record of release 1.1's ECO with the AXI reset mend (SIGNOFF PASS dcmb_eco),19.2,0.0,0.9,0,0,,92521
 044-release-reset-mend,2026-12-24,48ef606,signoff --release of releases 1.0 1.1 and 1.2 with the AXI reset mend (SIGNOFF PASS dcmb dcmb_eco and dcmb8),19.6,0.0,1.0,0,0,,92371
+041-scan-released,2026-12-23,a2d16c0,scan shift of the three released hand-off netlists on a build that reproduced the release checksums (16 chains each; no mismatch),,,,,,,
+042-dcmb-route-5,2026-12-23,working tree on 0537758,route stage of dcmb with the 40% strips at 8 threads: stage check failed (2 hold buffers at 375 and 370 ps slew),1.9,,,0,,,
+042-dcmb-eco-1,2026-12-23,working tree on 0537758,SATURATED ECO on the new recovered layout: stage check failed (23 pins at 327 ps slew on the tapped reset net),11.5,,2.6,0,,,
