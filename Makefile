@@ -193,7 +193,7 @@ define write_views
 	  IN=$(1)/dcmb.odb SPEF=$(1)/dcmb.spef SDC=$(2)/dcmb_views.sdc CORNER=$$corner \
 	    OUT=$(2) $(LAYOUT) flow/views.tcl > $(2)/$$corner.log 2>&1 || exit 1; \
 	done
-	python3 checks/views.py $(2)/$(TOP)_slow.lib $(2)/$(TOP)_fast.lib > $(2)/views.txt; status=$$?; cat $(2)/views.txt; exit $$status
+	python3 checks/views.py $(2)/$(TOP)_slow.lib $(2)/$(TOP)_fast.lib --sdc $(FUNC_SDC) > $(2)/views.txt; status=$$?; cat $(2)/views.txt; exit $$status
 	for kind in gds v spef; do cp $(1)/dcmb.$$kind $(2)/$(TOP).$$kind; done
 	cp $(FUNC_SDC) constraints/dcmb_ports.sdc $(2)/
 	for corner in slow fast; do for mode in func shift; do \

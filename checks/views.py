@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Slow and fast Liberty views of the block: same arcs, and fast delays and minimum periods below slow ones."""
+"""Slow and fast Liberty views of the block: same arcs, fast delays and minimum periods below slow ones, and
+every minimum period of the slow view within its clock's period."""
 
 import argparse
 import re
@@ -96,6 +97,27 @@ def parse(path):
     return libraries[0]
 
 
+CREATE_CLOCK = re.compile(r"^\s*create_clock\b(.*)$")
+
+
+def clock_periods(path):
+    """Port name to period of each clock created on a port."""
+    periods = {}
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = CREATE_CLOCK.match(line)
+            if not match:
+                continue
+            period = re.search(r"-period\s+([0-9.]+)", match.group(1))
+            port = re.search(r"\[get_ports\s+\{?([A-Za-z_][\w]*)\}?\s*\]", match.group(1))
+            if not period or not port:
+                raise InputError(f"{path}: line {number}: create_clock without a period or a port")
+            periods[port.group(1)] = float(period.group(1))
+    if not periods:
+        raise InputError(f"{path}: no create_clock on a port")
+    return periods
+
+
 def table_minimum(group, path):
     values = group.attributes.get("values")
     if not isinstance(values, list) or not values:
@@ -135,10 +157,21 @@ def arcs(path):
     return cell.arguments[0], result
 
 
-def compare(slow_path, fast_path, max_ratio):
+def compare(slow_path, fast_path, max_ratio, periods):
     slow_cell, slow = arcs(slow_path)
     fast_cell, fast = arcs(fast_path)
     problems = []
+    # The slow view is how a top times the block, so it must meet the clock.
+    for clock, period in sorted(periods.items()):
+        keys = [key for key in slow if key[2] == "minimum_period" and key[1] == clock]
+        if not keys:
+            problems.append(f"no minimum period on {clock} in the slow view")
+            continue
+        worst = max(value for key in keys for value in slow[key].values())
+        verdict = "PASS" if worst <= period else "FAIL"
+        print(f"views minimum_period {clock} slow={worst:.2f} period={period:.3f} {verdict}")
+        if worst > period:
+            problems.append(f"slow view's minimum period on {clock} is {worst:.2f} ps, over the clock's {period:.3f} ps")
     if slow_cell != fast_cell:
         problems.append(f"cells differ ({slow_cell}, {fast_cell})")
     only_slow = sorted(set(slow) - set(fast))
@@ -211,9 +244,20 @@ def selftest():
     with tempfile.TemporaryDirectory(dir=scratch_folder()) as folder:
         folder = Path(folder)
         (folder / "slow.lib").write_text(library("s", 1.0))
+        (folder / "clocks.sdc").write_text("create_clock -name clk -period 732.422 [get_ports clk]\n")
+        (folder / "short.sdc").write_text("create_clock -name clk -period 699.5 [get_ports clk]\n")
+        (folder / "none.sdc").write_text("set_max_fanout 20 [current_design]\n")
+        sdc = ["--sdc", folder / "clocks.sdc"]
         for title, text, code, word in cases:
             (folder / "fast.lib").write_text(text)
-            failures += not selftest_case(title, [__file__, folder / "slow.lib", folder / "fast.lib"], code, word)
+            failures += not selftest_case(title, [__file__, folder / "slow.lib", folder / "fast.lib", *sdc], code, word)
+        (folder / "fast.lib").write_text(library("f", 0.6))
+        for title, clocks, code, word in [
+                ("slow minimum period over the clock", "short.sdc", 1, "over the clock's 699.500 ps"),
+                ("constraints without a clock", "none.sdc", 2, "no create_clock"),
+        ]:
+            failures += not selftest_case(title, [__file__, folder / "slow.lib", folder / "fast.lib",
+                                                  "--sdc", folder / clocks], code, word)
     print(f"views selftest {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 
@@ -224,14 +268,15 @@ def main():
     parser.add_argument("fast", nargs="?", help="Liberty view at the fast corner")
     parser.add_argument("--max-ratio", type=float, default=0.8,
                         help="largest fast-to-slow ratio of the smallest entry of any delay or minimum period table")
+    parser.add_argument("--sdc", help="constraints whose create_clock periods bound the slow view's minimum periods")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
         return selftest()
-    if not args.slow or not args.fast:
-        parser.error("give the slow and the fast view")
+    if not args.slow or not args.fast or not args.sdc:
+        parser.error("give the slow and the fast view and the constraints")
     try:
-        return compare(args.slow, args.fast, args.max_ratio)
+        return compare(args.slow, args.fast, args.max_ratio, clock_periods(args.sdc))
     except InputError as error:
         print(f"views: {error}")
         return 2
