@@ -128,6 +128,79 @@ foreach name [dict keys $seen] {
 }
 puts "recover: [dict size $clock_cells] cells in the clock network keep their flavor"
 
+# Functional paths short of the target
+# The hand-off's slow view and a top's flat reading time the block in the
+# functional reading, so it must meet the clock in the flow's own extraction
+# too, where it reads some ps below sign-off. The worst path's cells go one
+# flavor faster, RVT to LVT and LVT to SLVT, until the target holds. Clock
+# cells, registers and port buffers keep their flavor, and a swap that
+# leaves the cell's output under the hold floor is taken back.
+set functional_target 5
+set hold_floor 5
+proc sped_cells {} {
+  global block clock_cells
+  set names {}
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    lappend names [$inst getName]
+  }
+  return [lsort -unique $names]
+}
+proc output_hold {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_unsped [worst_hold]
+functional_reading 1
+set functional_first [worst_setup]
+set sped 0
+set speed_log [open $reports/recover_speed.txt w]
+for {set round 0} {$round < 500} {incr round} {
+  if {[worst_setup] >= $functional_target} break
+  set changed 0
+  foreach name [sped_cells] {
+    set inst [$block findInst $name]
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$old getName] -> base flavor]} continue
+    set new [$db findMaster ${base}[dict get {R L L SL} $flavor]]
+    if {$new eq "NULL"} continue
+    $inst swapMaster $new
+    if {[output_hold $inst] < $hold_floor} {
+      $inst swapMaster $old
+      continue
+    }
+    puts $speed_log [format "%s %s -> %s" $name [$old getName] [$new getName]]
+    incr changed
+  }
+  if {$changed == 0} break
+  incr sped $changed
+}
+close $speed_log
+set functional_sped [worst_setup]
+functional_reading 0
+puts [format "recover: functional reading: worst setup %.2f ps, %.2f ps after %d swaps to faster flavors in %d rounds" \
+        $functional_first $functional_sped $sped $round]
+if {$functional_sped < $functional_target - 0.05} {
+  puts "recover: ERROR functional worst setup $functional_sped stays under the target of $functional_target ps"
+  exit 1
+}
+if {[worst_hold] < min($hold_unsped, $hold_floor) - 0.05} {
+  puts "recover: ERROR worst hold fell from $hold_unsped to [worst_hold] ps with the faster flavors"
+  exit 1
+}
+
 # Candidates of the faster flavors
 set candidates {}
 set kept_registers 0
