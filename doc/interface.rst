@@ -21,7 +21,7 @@ Ports
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low, at least 8 ``clk`` cycles. The core's reset takes effect at the fifth ``clk`` edge after ``rst_n`` falls. From then on ``fft_ready`` and ``dm_valid`` are low and no AXI request is taken, and a beat taken before that edge is lost.
+     - Core reset, active low, at least 8 ``clk`` cycles. The core's reset takes effect at the fifth ``clk`` edge after ``rst_n`` falls. From that edge on no beat and no AXI request is taken, and after it ``dm_valid`` is low. A beat taken before that edge is lost.
    * - ``axi_clk``
      - in
      -

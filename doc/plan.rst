@@ -291,7 +291,7 @@ Both resets are asynchronous at the pins and active low. Each passes through a t
    * - Event
      - Outcome
    * - ``rst_n`` alone
-     - Clears the input stage, the buffers, the loop, the output FIFO, the store's sequencer and queues, the configuration registers and the counters. Weights in the macros are kept. A run that was live in a lane loses its updates not yet written back, and a host command in progress stops where it is. ``fft_ready`` and ``dm_valid`` are low during the reset. ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises. The AXI port accepts no address while the core is in reset, and a request already accepted is answered with SLVERR (read data zero).
+     - Clears the input stage, the buffers, the loop, the output FIFO, the store's sequencer and queues, the configuration registers and the counters. Weights in the macros are kept. A run that was live in a lane loses its updates not yet written back, and a host command in progress stops where it is. ``fft_ready`` is low from the edge at which the reset takes effect, so no beat is taken in reset, and ``dm_valid`` is low after that edge. ``fft_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises. The AXI port accepts no address while the core is in reset, and a request already accepted is answered with SLVERR (read data zero).
    * - ``axi_rst_n`` alone
      - Clears only the AXI handshake state. The request toggle and its payload are kept, so the core never sees a false command. A command in progress in the core runs to its end, and its acknowledge is discarded. After the release ``s_axi_awready`` and ``s_axi_arready`` stay low until the core reports that no command is outstanding, and then rise within 8 ``axi_clk`` cycles. The core's configuration and traffic carry on.
    * - Both

@@ -84,6 +84,9 @@ POSTED_DONE_CYCLES = 256
 # that register alone.
 RACE_WRITABLE = (ADDR_INIT_WEIGHT, ADDR_WADDR, ADDR_WDATA)
 
+# Whole carriers of a race_stream command, offered with zero data
+RACE_STREAM_CARRIERS = 3
+
 
 class ModelError(Exception):
     pass
@@ -597,6 +600,10 @@ class Model:
             self.core_reset()
         elif name == 'axi_reset':
             pass
+        elif name == 'race_stream':
+            # The next race's core reset cuts these carriers, so they only add
+            # to the phase that it ends.
+            self.burst(RACE_STREAM_CARRIERS, 8, *command[1:4])
         elif name == 'race':
             self.race(command)
         else:
@@ -625,6 +632,8 @@ def parse_command(line):
         return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3], 16), int(fields[4], 16)]
     if name == 'burst':
         return [name, int(fields[1]), int(fields[2]), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16)]
+    if name == 'race_stream':
+        return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3], 16), int(fields[4])]
     if name in ('write', 'post'):
         return [name, int(fields[1], 16), int(fields[2], 16), int(fields[3], 16), int(fields[4])]
     if name == 'read':
@@ -649,6 +658,8 @@ def format_command(command):
         return '%s %03x %08x %x %d' % tuple(command[:5])
     if name == 'read':
         return 'read %03x %08x %d' % tuple(command[1:4])
+    if name == 'race_stream':
+        return 'race_stream %x %04x %02x %d' % tuple(command[1:5])
     if name == 'race':
         head = 'race %s %d %d %d %s %03x' % tuple(command[1:7])
         if command[5] == 'read':

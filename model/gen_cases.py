@@ -290,6 +290,11 @@ class Case:
         else:
             self.time += 2 * cycles + 24
 
+    def race_stream(self, channel, carrier, symbol, offset):
+        """Whole carriers for the next core race, rst_n falling offset cycles after the second one's first beat."""
+        self.add('race_stream', channel, carrier, symbol, offset)
+        self.time += 8 + offset
+
     # Output
 
     def write_files(self, directory):
@@ -929,16 +934,28 @@ def reset_race():
         'reset ends OKAY with the old value or SLVERR with data 0, and the reset clears',
         'the write. One taken before the AXI reset ends OKAY or loses its response, and',
         'the write is carried out. One not taken is held and answered normally after',
-        'the release. Then a short stream of channel 5.'])
+        'the release. Each read around a core reset also has channel 5 enabled and three',
+        'whole carriers of a new group offered one beat a cycle, with rst_n falling from',
+        '2 cycles before to 8 after the second carrier\'s first beat (the read\'s offset).',
+        'No beat may be taken while the core reset is in effect. Then a short stream of',
+        'channel 5.'])
     channel = 5
     address = dm.ADDR_CHAN_CFG + 4 * channel
     word = channel_word(0, 7, seg_a=3, seg_b=9, mod_a=1, mod_b=0, mod_c=2)
     case.ready(100)
+    case.initialize(channel, to_q14(case.scene(channel).common_weight(0)))
     trial = 0
+    group = 0
     for reset, offsets, cycles in (('core', range(-2, 9), 24), ('axi', range(-2, 7), 12)):
         for phase in (0, 1):
             for offset in offsets:
-                if case.config[channel].word() != word:
+                # A core reset leaves the weights of the stream's group
+                # unknown, so every stream takes a group of its own.
+                if reset == 'core':
+                    case.write(address, word | 1)
+                    case.race_stream(channel, dm.CARRIERS_PER_GROUP * group, 0x31, offset)
+                    group += 1
+                elif case.config[channel].word() != word:
                     case.write(address, word)
                 case.race(reset, phase, offset, cycles, address)
                 case.race(reset, phase, offset, cycles, dm.ADDR_INIT_WEIGHT, 0x3C5A0000 + trial)

@@ -195,6 +195,7 @@ module dcmb #(
   dcmb_input #(.LANES(LANES)) u_input (
     .clk              (clk),
     .rst              (core_rst),
+    .rst_soon         (core_rst_soon),
     .fft_valid        (fft_valid),
     .fft_ready        (fft_ready),
     .fft_data         (fft_data),

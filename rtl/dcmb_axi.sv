@@ -6,8 +6,8 @@
 // together and every ready leaves a register. An offer is made only when
 // neither reset is asserted or about to be: core_rst_soon covers the next
 // two clk edges, which is the one axi_clk cycle that the offer lasts, and
-// axi_rst_soon the next axi_clk edge. So no request is taken while the core
-// or the port is in reset.
+// axi_rst_soon the next two axi_clk edges. So no request is taken while the
+// core or the port is in reset.
 module dcmb_axi (
   input  logic        axi_clk,
   input  logic        axi_rst,

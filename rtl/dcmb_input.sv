@@ -10,6 +10,7 @@ module dcmb_input #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_soon,
 
   // FFT port
   input  logic                 fft_valid,
@@ -201,6 +202,9 @@ module dcmb_input #(
   // two leaves a slot for every beat taken.
   // The ready register drives the pin alone, and a twin keeps the value for
   // the stage, because the port leaves the flop only a third of the cycle.
+  // Both stay low while the reset is asserted or due within two edges
+  // (rst_soon), so the pin is already low at the edge at which the reset
+  // takes effect and no beat is transferred at an edge in reset.
   logic [SLOT_BITS:0] free;
   logic [SLOT_BITS:0] free_next;
   logic               ready_twin;
@@ -215,10 +219,18 @@ module dcmb_input #(
       ready_seen <= 1'b0;
     end else begin
       free <= free_next;
-      fft_ready <= free_next >= (SLOT_BITS+1)'(2);
-      ready_twin <= free_next >= (SLOT_BITS+1)'(2);
+      fft_ready <= free_next >= (SLOT_BITS+1)'(2) && !rst_soon;
+      ready_twin <= free_next >= (SLOT_BITS+1)'(2) && !rst_soon;
       ready_seen <= ready_twin;
     end
+  end
+
+  // no beat transferred in reset
+  // Both are unknown at the first edges of a power-on reset in four-state
+  // simulation, so only a known high of both fails.
+  always_ff @(posedge clk) begin
+    assert (rst !== 1'b1 || fft_ready !== 1'b1)
+      else $error("fft_ready high while the core is in reset");
   end
 
 endmodule

@@ -111,6 +111,8 @@ bench-selftest:
 	$(call bench_bad_run,early_load,group_switch,^ERROR: output [0-9]+ )
 	$(call bench_bad_copy,late_update,dcmb_lane.sv,"s/UPDATE_PHASE = PHASE_BITS'(11);/UPDATE_PHASE = PHASE_BITS'(13);/; s/GRADIENT_PHASE = PHASE_BITS'(12);/GRADIENT_PHASE = PHASE_BITS'(14);/")
 	$(call bench_bad_run,late_update,workload,lane [01] branch [0-9]+ written 32 advancing cycles after its read)
+	$(call bench_bad_copy,ready_reset,dcmb_input.sv,'s/ \&\& !rst_soon;/;/')
+	$(call bench_bad_run,ready_reset,reset_race,^ERROR: FFT beat .* transferred at clk edge 5 after rst_n fell)
 	mkdir -p $(BENCH_BAD)/collision
 	$(call simulate_rtl,tp_ram_collision_tb,tb/unit/tp_ram_collision_tb.sv rtl/dcmb_tp_ram.sv rtl/dcmb_clock_gate.sv $(UNIT_MODELS)) > $(BENCH_BAD)/collision/log.txt 2>&1 || true
 	grep -q '^tp_ram_collision_tb: done' $(BENCH_BAD)/collision/log.txt || { tail -5 $(BENCH_BAD)/collision/log.txt; echo "bench-selftest: the collision bench did not finish"; exit 1; }

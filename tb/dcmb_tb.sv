@@ -32,6 +32,12 @@ module dcmb_tb;
   // reset has ended
   localparam int RACE_RESPONSE_EDGES = 64;
 
+  // race_stream: three whole carriers from an idle FFT queue, with rst_n
+  // falling from 8 cycles before to 8 after the second carrier's first beat,
+  // so that a beat is always offered when the reset takes effect
+  localparam int STREAM_CARRIERS = 3;
+  localparam int STREAM_OFFSET_LIMIT = 8;
+
   // The weight store's clock gate must be closed in the quiet time at the end
   // of a run once this many cycles have passed. A run's last weight write comes
   // at most 23 cycles after its last output (cycle 45 of the carrier's slot
@@ -204,6 +210,16 @@ module dcmb_tb;
   response_t read_late = '0;
   int races_early = 0;
   int races_late = 0;
+
+  // race_stream command: the carriers that the next core race offers
+  bit stream_armed = 1'b0;
+  logic [3:0] stream_chan = '0;
+  logic [12:0] stream_carrier = '0;
+  logic [7:0] stream_symbol = '0;
+  int stream_offset = 0;
+  int streams_run = 0;
+  longint stream_last_edge = 0;
+  longint last_beat_edge = 0;
 
   // reset tracking
   int core_low_edges = 0;
@@ -413,9 +429,15 @@ module dcmb_tb;
       fail($sformatf("unknown control output after reset: fft_ready %b dm_valid %b", fft_ready, dm_valid));
     end
 
-    // FFT beats
+    // FFT beats, none while the logic behind the port is in reset
     if (fft_valid && fft_ready === 1'b1) begin
       beats_taken++;
+      last_beat_edge = clk_edge_number;
+      if (reset_in_effect(clk_edge_number, core_fall_edge, core_rise_edge)) begin
+        fail($sformatf("FFT beat (channel %h carrier %h symbol %h) transferred at %s, with the core reset in effect",
+                       fft_chan, fft_carrier, fft_symbol,
+                       edge_text(clk_edge_number, core_fall_edge, core_rise_edge, "clk", "rst_n")));
+      end
     end
 
     // demapper transfers, compared in order
@@ -726,12 +748,14 @@ module dcmb_tb;
     end
   endtask
 
-  task automatic core_reset(input int cycles);
+  // A race with a stream keeps the FFT queue, which it empties itself.
+  task automatic core_reset(input int cycles, input bit flush = 1'b1);
     if (cycles < 8) begin
       fail($sformatf("core_reset of %0d cycles is shorter than the 8 that the interface requires", cycles));
     end
-    fft_queue.delete();
-    fft_flush_requests++;
+    if (flush) begin
+      flush_fft_queue();
+    end
     core_fall_edge = clk_edge_number;
     rst_n = 1'b0;
     foreach (channel_enabled[chan]) begin
@@ -746,6 +770,11 @@ module dcmb_tb;
     release_cycle = cycle_count;
     release_bound = write_responses_due.size() + read_responses_due.size() == 0;
   endtask
+
+  function automatic void flush_fft_queue();
+    fft_queue.delete();
+    fft_flush_requests++;
+  endfunction
 
   task automatic axi_reset(input int cycles);
     int edges;
@@ -782,6 +811,10 @@ module dcmb_tb;
     int delay;
     int edges;
     string taken_at;
+    bit stream;
+    longint stream_beats_before;
+    longint stream_beats;
+    longint stream_edge;
 
     if (cycles < 8) begin
       fail($sformatf("race reset of %0d cycles is shorter than the 8 that the interface requires", cycles));
@@ -792,15 +825,30 @@ module dcmb_tb;
     if (write_responses_due.size() + read_responses_due.size() != 0) begin
       fail("race started with a response still due");
     end
+    stream = stream_armed;
+    stream_armed = 1'b0;
+    if (stream && !core) begin
+      fail("race_stream is followed by a race of the AXI reset");
+    end
+
+    // The fall comes lead cycles after the start, and the request offset
+    // cycles after the fall. A stream starts with the race, so its first
+    // carrier and offset set the lead.
     scale = core ? 1 : 2;
     lead = offset < 0 ? -offset * scale : 0;
-    delay = offset > 0 ? offset * scale : 0;
+    if (stream) begin
+      lead = 8 + stream_offset;
+    end
+    delay = lead + offset * scale;
+    if (delay < 0) begin
+      fail($sformatf("race offset %0d comes before its stream starts", offset));
+    end
 
     // Both resets must be over for 8 axi_clk cycles, the time the port may
     // take to offer again, so that only this race's reset decides.
     holding = 1'b1;
     while (clk_edge_number < core_rise_edge + longint'(2 * RELEASE_READY_EDGES) ||
-           axi_edge_number < axi_rise_edge + longint'(RELEASE_READY_EDGES)) begin
+           axi_edge_number < axi_rise_edge + longint'(RELEASE_READY_EDGES) || (stream && !fft_idle())) begin
       next_quarter();
     end
 
@@ -819,15 +867,41 @@ module dcmb_tb;
     race_taken_late = 1'b0;
     race_open = 1'b1;
 
+    // stream from an idle queue, first beat offered at the next falling edge
+    if (stream) begin
+      stream_beats_before = beats_taken;
+      for (int index = 0; index < STREAM_CARRIERS; index++) begin
+        repeat (8) begin
+          fft_queue.push_back('{gap: 1'b0, cycles: 0, chan: stream_chan, carrier: stream_carrier + 13'(index),
+                                symbol: stream_symbol, data: '0});
+        end
+      end
+    end
+
     fork
       begin
         repeat (lead) next_quarter();
         if (core) begin
-          core_reset(cycles);
+          // The offset from the carrier holds only if a beat was taken in
+          // every cycle up to the fall.
+          if (stream && beats_taken - stream_beats_before != longint'(lead)) begin
+            fail($sformatf("the stream of race_stream was taken at %0d beats in the %0d cycles before rst_n fell, not one a cycle",
+                           beats_taken - stream_beats_before, lead));
+          end
+          core_reset(cycles, !stream);
         end else begin
           axi_reset(cycles);
         end
         race_released = 1'b1;
+
+        // The last beat stays offered until the reset has ended, so that it
+        // meets every edge at which the reset is in effect.
+        if (stream) begin
+          repeat (int'(RESET_RELEASE_EDGES)) next_quarter();
+          stream_beats = beats_taken - stream_beats_before;
+          stream_edge = last_beat_edge - core_fall_edge;
+          flush_fft_queue();
+        end
       end
       begin
         repeat (delay) next_quarter();
@@ -883,6 +957,14 @@ module dcmb_tb;
       races_early++;
     end
     $display("line %0d: %s taken at %s", line_number, write ? "write" : "read", taken_at);
+    if (stream) begin
+      streams_run++;
+      if (streams_run == 1 || stream_edge > stream_last_edge) begin
+        stream_last_edge = stream_edge;
+      end
+      $display("line %0d: rst_n fell at clk offset %0d from the first beat of carrier %h, %0d stream beats taken, the last at clk edge %0d from rst_n falling",
+               line_number, stream_offset, stream_carrier + 13'd1, stream_beats, stream_edge);
+    end
 
     // A write taken before a core reset is lost with the reset, one taken after it stays.
     if (write) begin
@@ -1083,6 +1165,27 @@ module dcmb_tb;
         "measure": begin
           measure_requested = 1'b1;
         end
+        "race_stream": begin
+          if ($sscanf(text, "%s %h %h %h %d", word, values[0], values[1], values[2], number) != 5) begin
+            fail("race_stream needs C K S J");
+          end else if (stream_armed) begin
+            fail("race_stream follows another race_stream");
+          end else if (number < -STREAM_OFFSET_LIMIT || number > STREAM_OFFSET_LIMIT) begin
+            fail($sformatf("race_stream offset %0d is outside -%0d to %0d", number, STREAM_OFFSET_LIMIT,
+                           STREAM_OFFSET_LIMIT));
+          end else begin
+            stream_armed = 1'b1;
+            stream_chan = values[0][3:0];
+            stream_carrier = values[1][12:0];
+            stream_symbol = values[2][7:0];
+            stream_offset = number;
+            for (int index = 0; index < STREAM_CARRIERS; index++) begin
+              repeat (8) begin
+                commit_rule(stream_chan, stream_carrier + 13'(index), stream_symbol);
+              end
+            end
+          end
+        end
         "race": begin
           // Each form is scanned with exactly its own fields, because a
           // simulator may return -1 instead of a count when the text runs out.
@@ -1113,10 +1216,16 @@ module dcmb_tb;
           fail($sformatf("unknown command '%s'", word));
         end
       endcase
+      if (stream_armed && word != "race_stream") begin
+        fail("race_stream is not followed by a race command");
+      end
       commands_done++;
     end
     $fclose(file);
     command_text = "end of stimulus";
+    if (stream_armed) begin
+      fail("race_stream is the last command");
+    end
 
     // The last phase must be complete, with as many lines as the stimulus
     // commits carriers, and then nothing more may arrive.
@@ -1166,6 +1275,10 @@ module dcmb_tb;
       if (races_early + races_late > 0) begin
         $display("test %s: %0d race requests taken before their reset took effect, %0d after it ended",
                  test_name, races_early, races_late);
+      end
+      if (streams_run > 0) begin
+        $display("test %s: %0d race streams, the last beat taken at most at clk edge %0d from rst_n falling",
+                 test_name, streams_run, stream_last_edge);
       end
 `ifdef RTL_HIERARCHY
       $display("test %s: weight store clock gate closed for the last %0d idle cycles", test_name, QUIET_CYCLES - STORE_IDLE_CYCLES);
