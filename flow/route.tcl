@@ -50,8 +50,12 @@ repair_timing -hold -hold_margin $route_hold_margin
 # the write address of all four buffer macros at 375 ps of slew after
 # routing, over the 320 ps limit, so the design is repaired again with a
 # slew margin for what routing adds.
+# That repair can speed a hold buffer up again: on dcmb it took the read
+# address of lane 0's buffer macros from 15.0 to 8.8 ps of hold at global
+# route and -1.4 ps after detailed routing, so hold is repaired once more.
 if {$route_hold_slew_margin ne {}} {
   repair_design -slew_margin $route_hold_slew_margin
+  repair_timing -hold -hold_margin $route_hold_margin
 }
 detailed_placement
 global_route -end_incremental
