@@ -12,7 +12,9 @@ from layout import InputError, read_netlist, scratch_folder, selftest_case
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF([HL])x")
-REPEATER = re.compile(r"^(BUF|HB|INV)")
+# Timing repair also uses the clock inverters (CKINVDC) as data repeaters
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINVDC)")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 
 
 def trace(netlist, chain_count):
@@ -49,7 +51,7 @@ def trace(netlist, chain_count):
                 if pin == "SI" and name in scan_flops:
                     stops.append(("flop", name, inversions))
                 elif pin == "A" and REPEATER.match(master) and "Y" in pins:
-                    pending.append((pins["Y"], inversions + master.startswith("INV")))
+                    pending.append((pins["Y"], inversions + bool(INVERTER.match(master))))
         return stops
 
     chains = []
@@ -146,7 +148,7 @@ def main():
 
 def selftest():
     """Traces a generated two-chain netlist, then one with crossed scan inputs and one with a flop left off."""
-    def netlist(first_input, second_input, skip_last=False):
+    def netlist(first_input, second_input, skip_last=False, inverter="INVx1_ASAP7_75t_L"):
         lines = ["module t(scan_in, scan_out, clk);", "input [1:0] scan_in;", "output [1:0] scan_out;", "input clk;"]
         for chain, source in ((0, first_input), (1, second_input)):
             previous = source
@@ -155,7 +157,7 @@ def selftest():
                 lines.append(f"SDFHx1_ASAP7_75t_R {name}(.CLK(clk), .D(1'b0), .SE(1'b1), .SI({previous}), .QN(q{chain}_{stage}));")
                 previous = f"q{chain}_{stage}"
             if chain == 1:
-                lines.append(f"INVx1_ASAP7_75t_L inverter (.A({previous}), .Y(q1_inverted));")
+                lines.append(f"{inverter} inverter (.A({previous}), .Y(q1_inverted));")
                 previous = "q1_inverted"
             if skip_last and chain == 1:
                 lines.append("SDFHx1_ASAP7_75t_R lost (.CLK(clk), .D(1'b0), .SE(1'b1), .SI(1'b0), .QN(unused));")
@@ -165,6 +167,8 @@ def selftest():
 
     cases = [
         ("two chains", netlist("scan_in[0]", "scan_in[1]"), 0, "chains=2 flops=7 shortest=3 longest=4 inverting=2"),
+        ("clock inverter as a repeater", netlist("scan_in[0]", "scan_in[1]", inverter="CKINVDCx5p33_ASAP7_75t_R"), 0,
+         "chains=2 flops=7 shortest=3 longest=4 inverting=2"),
         ("crossed scan inputs", netlist("scan_in[1]", "scan_in[0]"), 2, "ends at scan_out[1]"),
         ("flop on no chain", netlist("scan_in[0]", "scan_in[1]", skip_last=True), 2, "on no chain"),
     ]
