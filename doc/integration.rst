@@ -60,7 +60,7 @@ with it.
        (flow/sdc_readback.tcl), the resolved functional file and the
        original gave the same worst setup and hold slack and the same
        slack on a path from ``fft_data[5]``. The files of the current
-       layouts (runs 041 to 043), and the fast and shift files, were not
+       layouts (runs 045 to 047), and the fast and shift files, were not
        read back.
    * - ``views.txt``
      - The comparison of the two timing models
@@ -94,8 +94,8 @@ takes about 110 cycles. ``make dcmb8-handoff`` writes its views into
 those of the table above, named ``dcmb8.gds``, ``dcmb8.lef``,
 ``dcmb8_slow.lib``, ``dcmb8_fast.lib``, ``dcmb8.v`` and ``dcmb8.spef``,
 with the same constraint files, since the constraints are shared. In its
-timing models the smallest clock-to-output is 299.1 ps at SS and
-171.0 ps at FF.
+timing models the smallest clock-to-output is 272.4 ps at SS and
+165.8 ps at FF, and the minimum period of ``clk`` at SS is 703.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -114,27 +114,27 @@ timing models the smallest clock-to-output is 299.1 ps at SS and
        x = 14.4 um, VSS from x = 10.8 um on M9). Sign-off's drop assumes
        each M9 strap fed every 50 um on four rows from y = 9 um
    * - ``clk`` tree (make dcmb8-clock-tree)
-     - 12,944 sinks; insertion 220.1 / 233.8 / 259.8 ps at SS (skew
-       39.8 ps) and 127.4 / 138.7 / 157.3 ps at FF (skew 29.9 ps)
+     - 12,944 sinks; insertion 220.6 / 230.5 / 259.5 ps at SS (skew
+       38.8 ps) and 126.4 / 136.1 / 156.0 ps at FF (skew 29.6 ps)
    * - ``axi_clk`` tree
-     - 96 sinks; 244.5 ps mean at SS, 138.0 ps at FF (skew 1.4 and
-       1.7 ps)
+     - 96 sinks; 237.4 ps mean at SS, 134.0 ps at FF (skew 1.4 and
+       1.5 ps)
    * - Scan
      - 16 chains on the same ports, stitched by location: chains 0 to 14
        of 862 or 863 ``clk`` flops and chain 15 of the 96 AXI flops; the
        order is in ``build/flow8/place/scan_chains.txt``
    * - Vt mix and leakage at TT
-     - SLVT 0.8%, RVT 97.1%, LVT 2.1% after recovery (3.4%, 90.8%, 5.8%
-       before); cell leakage 22.6 uW (46.2 before), 1,053.8 uW with the
+     - SLVT 0.8%, RVT 97.0%, LVT 2.2% after recovery (3.6%, 89.8%, 6.7%
+       before); cell leakage 23.3 uW (52.0 before), 1,054.5 uW with the
        macros
 
 The known limits of release 1.0 below hold for ``dcmb8`` too, with its
-own figures: hold at FF is 9.8 ps from ``fft_chan[2]`` and setup at SS
-9.1 ps from ``fft_carrier[0]``, both at their capture registers. The
-layout tool's functional reading with sign-off's parasitics puts four
-ends between registers under 10 ps, the worst 4.7 ps at
-``u_dcmb.g_lane[0].u_lane.stage_b_real[33]``, each with 47.5 ps or more
-of setup in the same reading (run 041).
+own figures: hold at FF is 3.6 ps from ``scan_in[4]`` to a scan input and
+setup at SS 28.4 ps from ``fft_symbol[1]`` to its capture register. The
+layout tool's functional reading with sign-off's parasitics puts one end
+between registers under 10 ps, 9.2 ps at
+``u_dcmb.g_lane[0].u_lane.stage_b_real[33]``, with 72.7 ps of setup in the
+same reading (run 047).
 
 Outline, pins and supplies
 --------------------------
@@ -161,7 +161,7 @@ two are timed as synchronous, so the top must deliver both clocks with
 their edges aligned at the block's pins within the uncertainty of the
 constraints (22 ps setup, 10 ps hold). The clock trees inside start at the
 ``clk`` and ``axi_clk`` pins. On the recovered layout with its extracted
-parasitics (``make clock-tree`` on the layout of run 042), the late
+parasitics (``make clock-tree`` on the layout of run 045), the late
 arrival at the register and macro clock pins is:
 
 .. list-table::
@@ -173,22 +173,22 @@ arrival at the register and macro clock pins is:
      - Skew
    * - ``clk``, SS
      - 20,632
-     - 304.7 / 317.7 / 360.0 ps
-     - 55.4 ps
+     - 318.3 / 331.7 / 382.2 ps
+     - 63.9 ps
    * - ``clk``, FF
      - 20,632
-     - 185.1 / 198.9 / 230.6 ps
-     - 45.5 ps
+     - 191.6 / 204.1 / 234.7 ps
+     - 43.1 ps
    * - ``axi_clk``, SS
      - 96
-     - 368.0 / 369.1 / 370.0 ps
-     - 2.0 ps
+     - 391.5 / 392.5 / 393.2 ps
+     - 1.7 ps
    * - ``axi_clk``, FF
      - 96
-     - 206.6 / 207.6 / 208.5 ps
+     - 219.2 / 220.4 / 221.1 ps
      - 1.9 ps
 
-``axi_clk`` has 15 buffers ahead of its tree so that its registers meet
+``axi_clk`` has 17 buffers ahead of its tree so that its registers meet
 ``clk``'s mean arrival at the fast corner, where hold between the two
 is decided; at the slow corner they arrive later than ``clk``'s. The top
 balances the two clocks at the pins, not inside the block.
@@ -224,57 +224,49 @@ Known limits
   either way at SS and FF, and power, IR drop and leakage rest on that
   typical view, so those figures are estimates.
 - The timing models are written by the layout tool from the block's own
-  constraints. In the models the smallest clock-to-output is 389.2 ps at
-  SS and 233.1 ps at FF, and the minimum period of ``clk`` is 732.9 ps
-  and 426.3 ps (release 1.0's views of the layout of run 042; release
-  1.1's give 389.4 and 233.2 ps and the same minimum periods). At SS that
-  minimum period is 0.5 ps longer than the clock's period, while sign-off
-  reads 19.6 ps of setup slack. The models are written under the
-  functional constraints with the flow's own extraction, so they take the
-  full adders' conditional arcs described below, and a top that times
-  the block from the slow model reads a setup miss of 0.5 ps on ``clk``.
-  A top that
-  drives an input with less than the minimum input delay of the
-  constraints, or delivers the clocks with more skew between the pins
-  than the 10 ps of hold uncertainty, should time the block flat with the
-  SPEF rather than trust the models for hold.
+  constraints, under the functional constraints with the flow's own
+  extraction. In release 1.0's models the smallest clock-to-output is
+  397.8 ps at SS and 238.0 ps at FF, and the minimum period of ``clk`` is
+  722.8 ps and 430.8 ps, 9.7 ps inside the clock's 732.4 ps at SS
+  (release 1.1's models give the same figures to 0.1 ps; the views of the
+  layout of run 045). The hand-off step fails when a slow model's minimum
+  period exceeds its clock's period. A top that drives an input with less
+  than the minimum input delay of the constraints, or delivers the clocks
+  with more skew between the pins than the 10 ps of hold uncertainty,
+  should time the block flat with the SPEF rather than trust the models
+  for hold.
 - Timed flat, the block's internal timing depends on which arcs of the
   kit's full adder (FAx1) the timer takes. Sign-off reads the block's
-  worst hold at FF as 1.0 ps, from ``fft_data[61]`` to its capture
-  register (nine FFT data inputs read 1.0 to 2.0 ps), its worst output
-  hold as 42.9 ps, and between its own registers and macros 9.0 ps
-  (``u_input.buf_data[23]`` to lane 1's low buffer macro); its worst
-  setup at SS is 19.6 ps (run 042). The layout tool's timer, under the
-  functional constraints, whose case analysis holds ``scan_en`` at 0,
-  takes the full adders' conditional arcs, several of which have negative
-  delay at FF, and then reads less on the ends of bits 33 to 36 of the
-  lanes' sample stage (``stage_b_real``, ``stage_b_imag``,
-  ``stage_b_power``). With sign-off's parasitics
-  (``make functional-timing``) it reads hold at FF of 6.3 ps at
-  ``g_lane[1].u_lane.stage_b_imag[72]``, with 8 ends between registers
-  and macros under 10 ps, and setup at SS of 6.6 ps.
-  It was not run with the hand-off SPEF on this layout. The flow repairs
-  setup in that reading as well, but with its own extraction the reading
-  stays at -0.46 ps of setup before and after the leakage recovery, which
-  is where the models' minimum period comes from. The hold ECO puts a
-  buffer in front of fifteen of those ends (runs 024 and 026). That list was drawn up on an earlier layout, and of
-  the eight ends now under 10 ps only
-  ``g_lane[1].u_lane.stage_b_imag[33]`` carries such a buffer, although
-  each has 66 ps or more of setup in the same reading. All of these
-  readings are positive, but a top whose flat timing reads hold a few
-  picoseconds worse than the block alone, and takes the conditional
-  arcs, would see those ends miss first among the block's own paths.
-  They are, with their setup in the same reading:
+  worst hold at FF as 6.6 ps, from ``u_input.buf_data[53]`` to lane 1's
+  low buffer macro, its worst setup at SS as 10.2 ps, from
+  ``fft_data[61]`` to its capture register, and its worst output hold as
+  45.0 ps (run 045). The layout tool's timer, under the functional
+  constraints, whose case analysis holds ``scan_en`` at 0, takes the full
+  adders' conditional arcs, several of which have negative delay at FF,
+  and then reads less on the ends of bits 33 to 36 of the lanes' sample
+  stage (``stage_b_real``, ``stage_b_power``). The flow repairs setup in
+  that reading at global route, and before the leakage recovery it moves
+  the cells of the paths still under 5 ps in it to a faster flavor (6
+  cells on run 045's layout, which took that reading from -6.0 to
+  +9.7 ps). With the hand-off SPEF that reading gives setup at SS of
+  9.7 ps and hold at FF of 3.7 ps; with sign-off's parasitics
+  (``make functional-timing``) it gives 10.2 ps and 2.5 ps, with 6 ends
+  between registers and macros under 10 ps of hold. The hold ECO's list
+  was drawn up on earlier layouts, and none of these six ends carries one
+  of its buffers, although each has 66.8 ps or more of setup in the same
+  reading. All of these readings are positive, but a top whose flat
+  timing reads hold a few picoseconds worse than the block alone, and
+  takes the conditional arcs, would see those ends miss first among the
+  block's own paths. They are, with their setup in the same reading:
 
   .. code-block:: text
 
-     g_lane[1].u_lane.stage_b_imag[72]                    hold 6.3 ps   setup 166.2 ps
-     g_lane[1].u_lane.stage_b_imag[33]                    hold 7.5 ps   setup 105.2 ps
-     g_lane[0].u_lane.stage_b_power[34]                   hold 8.3 ps   setup 73.7 ps
-     g_lane[1].u_lane.stage_b_power[34]                   hold 8.4 ps   setup 83.3 ps
-     g_lane[0].u_lane.stage_b_real[33]                    hold 8.9 ps   setup 90.5 ps
-     g_lane[1].u_lane.stage_b_imag[34]                    hold 9.0 ps   setup 72.6 ps
-     g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[23]   hold 9.0 ps   setup 435.6 ps
-     g_lane[0].u_lane.stage_b_power[33]                   hold 9.8 ps   setup 66.2 ps
+     g_lane[1].u_lane.stage_b_power[35]                   hold 2.5 ps   setup 83.5 ps
+     g_lane[1].u_lane.stage_b_power[34]                   hold 3.2 ps   setup 72.9 ps
+     g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[53]   hold 7.1 ps   setup 447.5 ps
+     g_lane[1].u_lane.stage_b_real[34]                    hold 8.0 ps   setup 71.9 ps
+     g_lane[0].u_lane.stage_b_power[33]                   hold 8.1 ps   setup 66.8 ps
+     g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[48]   hold 8.3 ps   setup 438.2 ps
 
-  (run 042; release 1.1's layout was not read this way).
+  (run 045, sign-off's parasitics; release 1.1's layout is read in the
+  same way by ``make signoff``).

@@ -29,3 +29,5 @@ Run 040 is the release run of releases 1.0, 1.1 and 1.2 together (commit 1f457eb
 Runs 041 to 043 laid out and signed off the three releases again with the AXI port's reset mend (``041-reset-mend.rst``). The new synthesis gave ``dcmb`` a new placement, whose global route needed thinned strips along both macro rows, a design repair after the route's hold repair, and a buffer of its own for the SATURATED ECO's reset loads. Their figures are the records in ``signoff.csv``.
 
 Run 044 is the release run of the three releases with the mend (commit 48ef606).
+
+Runs 045 to 047 laid out and signed off the three releases again with the FFT port's reset mend, and with the recovery's new first step, which moves the cells of functional paths under 5 ps in the layout tool's own reading to a faster flavor, so that the slow timing models meet the clock (``045-fft-ready-mend.rst``). The route stage of ``dcmb`` repairs hold once more after its slew-margin design repair. Their figures are the records in ``signoff.csv``.

@@ -101,3 +101,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041-scan-released,2026-12-23,a2d16c0,scan shift of the three released hand-off netlists on a build that reproduced the release checksums (16 chains each; no mismatch),,,,,,,
 042-dcmb-route-5,2026-12-23,working tree on 0537758,route stage of dcmb with the 40% strips at 8 threads: stage check failed (2 hold buffers at 375 and 370 ps slew),1.9,,,0,,,
 042-dcmb-eco-1,2026-12-23,working tree on 0537758,SATURATED ECO on the new recovered layout: stage check failed (23 pins at 327 ps slew on the tapped reset net),11.5,,2.6,0,,,
+045-views-old,2026-12-24,0a529d4,hand-off step with the minimum-period check on release 1.0's recovered layout as it stood: failed (clk 732.88 ps over 732.422),-0.5,,,,,,
+045-recover-old,2026-12-24,working tree on eab7583,recovery with the faster-flavor step on the eco stage of 0a529d4's build (6 swaps; functional reading -0.46 to 20.43 ps; not signed off),20.4,,2.6,,,,
+045-dcmb-route-1,2026-12-24,working tree on 0c79fc8,route stage of dcmb with the FFT ready mend: stage check failed (hold -1.4 ps at FF at a buffer macro's read address after detailed routing),2.5,,-1.4,0,,,
+045-dcmb-route-2,2026-12-24,working tree on 0c79fc8,route stage with a second hold repair after the slew-margin design repair (passed; 15.0 ps hold at global route),2.5,,15.0,0,,,
+045-dcmb-recover,2026-12-24,working tree on 0c79fc8,recovered layout of dcmb (6 faster-flavor swaps; functional reading -6.01 to 9.66 ps; slow model clk 722.76 ps),17.7,,7.3,0,,,
+045-dcmb8-recover,2026-12-24,working tree on 0c79fc8,recovered layout of dcmb8 (no faster-flavor swap; functional reading 30.02 ps; slow model clk 703.10 ps),30.0,,3.9,0,,,
+045-dcmb-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of dcmb (release 1.0) with the FFT ready mend (SIGNOFF PASS dcmb),10.2,0.0,6.6,0,0,,93397
+046-eco-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of release 1.1's ECO with the FFT ready mend (SIGNOFF PASS dcmb_eco),10.2,0.0,6.6,0,0,,93553
+047-dcmb8-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of dcmb8 with the FFT ready mend (SIGNOFF PASS dcmb8),28.4,0.0,3.6,0,0,,57943
