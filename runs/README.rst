@@ -31,3 +31,5 @@ Runs 041 to 043 laid out and signed off the three releases again with the AXI po
 Run 044 is the release run of the three releases with the mend (commit 48ef606).
 
 Runs 045 to 047 laid out and signed off the three releases again with the FFT port's reset mend, and with the recovery's new first step, which moves the cells of functional paths under 5 ps in the layout tool's own reading to a faster flavor, so that the slow timing models meet the clock (``045-fft-ready-mend.rst``). The route stage of ``dcmb`` repairs hold once more after its slew-margin design repair. Their figures are the records in ``signoff.csv``.
+
+Run 048 is the release run of the three releases with the FFT ready mend (commit fa91e38).

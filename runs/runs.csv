@@ -110,3 +110,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 045-dcmb-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of dcmb (release 1.0) with the FFT ready mend (SIGNOFF PASS dcmb),10.2,0.0,6.6,0,0,,93397
 046-eco-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of release 1.1's ECO with the FFT ready mend (SIGNOFF PASS dcmb_eco),10.2,0.0,6.6,0,0,,93553
 047-dcmb8-fft-ready,2026-12-24,working tree on 0d06697,signoff --record of dcmb8 with the FFT ready mend (SIGNOFF PASS dcmb8),28.4,0.0,3.6,0,0,,57943
+048-release-fft-ready,2026-12-24,fa91e38,signoff --release of releases 1.0 1.1 and 1.2 with the FFT ready mend (SIGNOFF PASS dcmb dcmb_eco and dcmb8),10.2,0.0,6.6,0,0,,93397
