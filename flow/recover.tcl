@@ -31,13 +31,13 @@ proc worst_hold {} {
   return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
-# Worst setup slack at a cell's outputs, in ps. A tie cell starts no timed
-# path and gets a large figure.
-proc output_slack {inst} {
+# Worst setup slack at a cell's outputs (hold with slack_min), in ps. A tie
+# cell starts no timed path and gets a large figure.
+proc output_slack {inst {property slack_max}} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
-    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    set slack [get_property [sta::db_to_sta_pin $iterm] $property]
     if {![string is double -strict $slack]} continue
     if {$slack < $worst} {
       set worst $slack
@@ -151,17 +151,6 @@ proc sped_cells {} {
   }
   return [lsort -unique $names]
 }
-proc output_hold {inst} {
-  set worst 1e6
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 set hold_unsped [worst_hold]
 functional_reading 1
 set functional_first [worst_setup]
@@ -177,7 +166,7 @@ for {set round 0} {$round < 500} {incr round} {
     set new [$db findMaster ${base}[dict get {R L L SL} $flavor]]
     if {$new eq "NULL"} continue
     $inst swapMaster $new
-    if {[output_hold $inst] < $hold_floor} {
+    if {[output_slack $inst slack_min] < $hold_floor} {
       $inst swapMaster $old
       continue
     }
