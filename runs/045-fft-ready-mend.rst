@@ -144,6 +144,23 @@ levels, faults and record not applicable.
      - 156, 7, 0; 281
      -
 
+Lines of the three runs' reports (sign-off's summary and its slack and
+drop items):
+
+.. code-block:: text
+
+   SIGNOFF PASS dcmb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcmb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dcmb8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   045 dcmb      setup/func/SS 0.010204 ns (at least 0), fft_data[61] to u_input.capture_data[61]$_DFF_P_/D
+   045 dcmb      hold/func/FF  0.006614 ns (at least 0), u_input.buf_data[53]$_DFF_P_/QN to g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[53]
+   045 dcmb      drop/VDD 1.4421 % (at most 3), drop/VSS 1.4741 % (at most 3)
+   046 dcmb_eco  setup/func/SS 0.010176 ns (at least 0), fft_data[61] to u_input.capture_data[61]$_DFF_P_/D
+   046 dcmb_eco  hold/func/FF  0.00661 ns (at least 0), u_input.buf_data[53]$_DFF_P_/QN to g_lane[1].u_lane.u_buffer_low.u_macro/wdata_in[53]
+   047 dcmb8     setup/func/SS 0.028445 ns (at least 0), fft_symbol[1] to u_dcmb.u_input.capture_symbol[1]$_DFF_P_/D
+   047 dcmb8     hold/func/FF  0.003646 ns (at least 0), scan_in[4] to u_dcmb.u_slicer.error_imag[12]$_DFFE_PP_/SI
+   047 dcmb8     drop/VDD 1.5126 % (at most 3), drop/VSS 1.3774 % (at most 3)
+
 The worst setup of ``dcmb`` is now at an FFT data input (``fft_data[61]``)
 and its worst hold at lane 1's low buffer macro (``wdata_in[53]``).
 ``dcmb8``'s worst hold at FF is a scan input path from ``scan_in[4]``.
